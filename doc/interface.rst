@@ -99,7 +99,7 @@ for back-pressure, within the throughput of section 2.5:
 * while the core logic is in reset, and until the array clear that follows a
   core reset has finished (section 6);
 * while a CLEAR or FLUSH command is being carried out (section 4.3);
-* while a beat is being split (section 2.3).
+* while a beat is being split and a further beat waits behind it (section 2.3).
 
 2.3 Combining and beat splitting
 --------------------------------
@@ -108,8 +108,12 @@ Within a beat, lanes that name the same bin are combined into one sum. If every
 such sum fits in 8 bits (at most 255), the beat passes in one cycle. Otherwise
 the unit passes the longest prefix of lanes (in lane order 0 to 3, empty lanes
 skipped) whose same-bin sums fit, and takes the rest in later cycles, in the
-same way. The result is the same as if every atomic had been applied alone, so
-the split is visible only as ``in_ready`` low and in the throughput.
+same way. A beat split into P parts occupies the ingress for P cycles. One
+further beat can be accepted behind it meanwhile, and ``in_ready`` is then low
+until the split beat has passed, so the second beat after a split beat is
+accepted at least P edges after it. The result is the same as if every atomic
+had been applied alone, so the split is visible only in ``in_ready`` and in the
+throughput.
 
 2.4 Readback
 ------------
@@ -214,11 +218,15 @@ used.
   line to zero. Transfers of one line take effect in the order they arrive.
 * ``clr_start`` (one cycle) writes zero to all 64 lines, one line a cycle.
   ``clr_busy`` is high from the cycle after ``clr_start`` until the last line
-  is written. The bank also clears its array after every reset, with
-  ``clr_busy`` high. The top sends no transfer while ``clr_busy`` is high or
-  has a clear pending.
+  is written. ``clr_busy`` is also high while the bank is in reset, and the
+  bank clears its array after every reset with ``clr_busy`` still high. The
+  top sends no transfer while ``clr_busy`` is high or a clear is pending.
+* ``crd_return`` pulses in the cycle after an entry's SRAM write, because the
+  entry holds its deltas until the adders have used them.
 * ``bank_idle`` is high when the queue is empty, no operation is in flight
-  and no clear is running.
+  and no clear is running. It falls only in the cycle after a transfer is
+  captured, so the top judges the bank empty from its credits and
+  ``bank_idle`` together.
 
 4 Registers
 ===========
@@ -294,7 +302,8 @@ so a read of STATUS issued after the write response never misses it.
   drains its window and banks and then writes every line to zero. They rise
   again when CLEAR_BUSY falls, and atomics accepted after that count from zero.
   A readback outstanding at S completes first, with the counts before the
-  clear.
+  clear, so CLEAR_BUSY stays high while the master holds ``rb_ready`` low on
+  its beats.
 * FLUSH. From the cycle after S, ``in_ready`` and ``rb_req_ready`` are low
   while every atomic accepted at or before S is written to the banks. They rise
   when FLUSH_BUSY falls. FLUSH changes no count.
@@ -337,8 +346,10 @@ cycle before.
 
 While both resets are in effect together, ``ctl_clk`` runs at the ``core_clk``
 rate and ``ctl_phase`` is held high, so that the control logic receives clock
-edges throughout the reset. When either reset ends, ``ctl_phase`` falls in the
-next cycle and ``ctl_clk`` returns to every second cycle. A reset of one domain
+edges throughout the reset. When the first of the two synchronized resets is
+released (one to three ``core_clk`` cycles after its input rises),
+``ctl_phase`` falls in the next cycle and ``ctl_clk`` returns to every second
+cycle. A reset of one domain
 alone neither stops ``ctl_clk`` nor moves its phase.
 
 In shift mode (``scan_en`` high) ``ctl_clk`` equals ``core_clk``.
@@ -360,13 +371,14 @@ Reset         Effect
 ============  =================================================================
 core alone    All atomics and readbacks in flight are discarded, the event
               counters are set to 0, and once the reset ends every counter is
-              cleared (64 cycles). ``in_ready``, ``rb_req_ready``,
-              ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
-              low from the cycle in which the reset takes effect until the
-              clear has finished, except the AXI ready outputs, which rise when
-              the reset ends. ``rb_valid`` is low. A command written before
-              the reset and not yet carried out is dropped. AGE_LIMIT and any
-              AXI response already pending are kept. ``ctl_phase`` continues.
+              cleared (64 cycles). ``in_ready`` and ``rb_req_ready`` are low
+              from the cycle in which the reset takes effect until the clear
+              has finished. ``s_axil_awready``, ``s_axil_wready`` and
+              ``s_axil_arready`` are low from the cycle in which the reset
+              takes effect until it is released. ``rb_valid`` is low. A
+              command written before the reset and not yet carried out is
+              dropped. AGE_LIMIT and any AXI response already pending are
+              kept. ``ctl_phase`` continues.
 ctl alone     AGE_LIMIT returns to 16, pending AXI responses and commands are
               dropped, and the AXI ready outputs are low while the reset is in
               effect. The core logic goes
@@ -384,6 +396,8 @@ the logic directly in test.
 After ``core_rst_n`` rises, the unit clears every counter. ``in_ready`` and
 ``rb_req_ready`` rise when the clear has finished, about 72 cycles after the
 reset input rises. An atomic or readback offered before then is not accepted,
-and the first one accepted after it counts from zero. After ``ctl_rst_n``
+and the first one accepted after it counts from zero. The AXI ready outputs
+rise within four ``core_clk`` cycles after ``core_rst_n`` rises, unless the
+control reset still holds them. After ``ctl_rst_n``
 rises, the AXI ready outputs rise within four ``ctl_clk`` cycles, and the first
 transfer accepted after that is handled normally.
