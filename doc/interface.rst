@@ -99,7 +99,8 @@ for back-pressure, within the throughput of section 2.5:
 * while the core logic is in reset, and until the array clear that follows a
   core reset has finished (section 6);
 * while a CLEAR or FLUSH command is being carried out (section 4.3);
-* while a beat is being split and a further beat waits behind it (section 2.3).
+* while a beat is being split and three further beats wait behind it
+  (section 2.3).
 
 2.3 Combining and beat splitting
 --------------------------------
@@ -108,10 +109,10 @@ Within a beat, lanes that name the same bin are combined into one sum. If every
 such sum fits in 8 bits (at most 255), the beat passes in one cycle. Otherwise
 the unit passes the longest prefix of lanes (in lane order 0 to 3, empty lanes
 skipped) whose same-bin sums fit, and takes the rest in later cycles, in the
-same way. A beat split into P parts occupies the ingress for P cycles. One
-further beat can be accepted behind it meanwhile, and ``in_ready`` is then low
-until the split beat has passed, so the second beat after a split beat is
-accepted at least P edges after it. The result is the same as if every atomic
+same way. A beat split into P parts occupies the ingress for at least P
+cycles. Up to three further beats can be accepted behind it meanwhile, and
+``in_ready`` is then low until the split beat has passed, so the fourth beat
+after a split beat is accepted at least P edges after it. The result is the same as if every atomic
 had been applied alone, so the split is visible only in ``in_ready`` and in the
 throughput.
 

@@ -1,0 +1,113 @@
+// ============================================================================
+// hbu_readback.sv  Readback beat buffer and response port
+// ============================================================================
+
+module hbu_readback #(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     rb_accept,
+  output logic                     rb_busy,
+  input  logic [NUM_BANKS-1:0]     rdb_valid,
+  input  logic [256*NUM_BANKS-1:0] rdb_data,
+  output logic                     rb_valid,
+  output logic [255:0]             rb_data,
+  output logic [1:0]               rb_beat,
+  input  logic                     rb_ready,
+  output logic                     evt_read
+);
+
+  // Bank merge
+  // Banks drive zero data when not valid, so an OR selects the active one.
+  logic         beat_in;
+  logic [255:0] beat_data;
+
+  always_comb begin
+    beat_data = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      beat_data = beat_data | rdb_data[256*b +: 256];
+    end
+  end
+
+  assign beat_in = |rdb_valid;
+
+  // Beat bookkeeping
+  logic [1:0] arrive_index;
+  logic [3:0] filled;
+  logic [3:0] filled_next;
+  logic [1:0] beat_next;
+  logic       take;
+  logic       last_take;
+  logic       busy_q;
+
+  assign take      = rb_valid & rb_ready;
+  assign last_take = take & (rb_beat == 2'd3);
+
+  // Busy drops in the cycle the last beat is taken, so that the registered
+  // request ready in the ingress rises in the next cycle.
+  assign rb_busy = busy_q & ~last_take;
+
+  assign beat_next = take ? rb_beat + 2'd1 : rb_beat;
+
+  always_comb begin
+    filled_next = filled;
+    if (beat_in) begin
+      filled_next[arrive_index] = 1'b1;
+    end
+    if (take) begin
+      filled_next[rb_beat] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_index <= '0;
+      filled       <= '0;
+      rb_beat      <= '0;
+      rb_valid     <= 1'b0;
+      busy_q       <= 1'b0;
+      evt_read     <= 1'b0;
+    end else begin
+      if (beat_in) begin
+        arrive_index <= arrive_index + 2'd1;
+      end
+      filled   <= filled_next;
+      rb_beat  <= beat_next;
+      rb_valid <= filled_next[beat_next];
+      if (rb_accept) begin
+        busy_q <= 1'b1;
+      end else if (last_take) begin
+        busy_q <= 1'b0;
+      end
+      evt_read <= last_take;
+    end
+  end
+
+  // Beat buffer
+  logic [255:0] slot_data [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic slot_clk;
+
+    hbu_icg u_slot_gate (
+      .clk     (clk),
+      .en      (beat_in && arrive_index == 2'(k)),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    logic [255:0] data_q;
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= beat_data;
+    end
+
+    assign slot_data[k] = data_q;
+  end
+
+  // Response
+  assign rb_data = rb_valid ? slot_data[rb_beat] : '0;
+
+endmodule

@@ -1,0 +1,44 @@
+include = "signoff/hbu_top.limits.toml"
+design  = "designs/hbu_top.json"
+
+# ============================================================================
+# Function: bench, macro model
+# ============================================================================
+
+# The SRAM model also takes the bench's preload of every counter
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+# ============================================================================
+# Implementation: files, modes, macros, inserted logic, power
+# ============================================================================
+
+[files]
+synth = "build/hbu_top/synth.v"
+odb   = "build/hbu_top/final.odb"
+gds   = "build/hbu_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/hbu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/hbu_top/shift.sdc"]
+
+# The bank as hardened at its own level, by its abstract and timing views
+[[macro]]
+name = "hbu_bank"
+lef  = "build/top_flow/bank_views/hbu_bank.lef"
+gds  = "build/hbu_bank/final.gds"
+lib  = { slow = "build/top_flow/bank_views/hbu_bank_SS.lib", typical = "build/top_flow/bank_views/hbu_bank_TT.lib", fast = "build/top_flow/bank_views/hbu_bank_FF.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage  = "layout"
+reason = "scan flops replace the top's plain flops after the floorplan, and the top's four chains are stitched after global placement"
+
+[power]
+mode = "func"
