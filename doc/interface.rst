@@ -348,7 +348,7 @@ cycle before.
 While both resets are in effect together, ``ctl_clk`` runs at the ``core_clk``
 rate and ``ctl_phase`` is held high, so that the control logic receives clock
 edges throughout the reset. When the first of the two synchronized resets is
-released (one to three ``core_clk`` cycles after its input rises),
+released (two ``core_clk`` cycles after its input rises),
 ``ctl_phase`` falls in the next cycle and ``ctl_clk`` returns to every second
 cycle. A reset of one domain
 alone neither stops ``ctl_clk`` nor moves its phase.
@@ -363,8 +363,13 @@ In shift mode (``scan_en`` high) ``ctl_clk`` equals ``core_clk``.
 
 ``core_rst_n`` resets the core logic and the banks. ``ctl_rst_n`` resets the
 AXI4-Lite slave and the registers. Both assert asynchronously into their
-synchronizers and take effect on the logic at a clock edge one to three cycles
-later. Each must be held low for at least 16 ``core_clk`` cycles, alone or
+synchronizers. The core reset takes effect on the logic at the first
+``ctl_clk`` edge after its input falls (one or two ``core_clk`` cycles later)
+and ends three or four ``core_clk`` cycles after its input rises, always at a
+``ctl_clk`` edge, so that the AXI ready outputs follow it within the
+``ctl_clk`` domain. The control reset takes effect at the next ``ctl_clk``
+edge and ends three ``ctl_clk`` edges after its input rises. Each must be held
+low for at least 16 ``core_clk`` cycles, alone or
 together. The effect of each is given below.
 
 ============  =================================================================

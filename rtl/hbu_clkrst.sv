@@ -13,6 +13,7 @@ module hbu_clkrst #(
   output logic                 ctl_clk,
   output logic                 ctl_phase,
   output logic                 core_rst,
+  output logic                 core_rst_ctl,
   output logic                 ctl_rst,
   output logic [NUM_BANKS-1:0] bank_rst_n
 );
@@ -28,15 +29,26 @@ module hbu_clkrst #(
     .rst_n_out (core_sync_n)
   );
 
+  // The core reset changes only at ctl_clk edges, where a ctl_clk copy of it
+  // changes too. The AXI ready outputs are gated by that copy, so they need
+  // no path from a core_clk register inside the AXI output budget.
   always_ff @(posedge core_clk) begin
-    core_rst <= ~core_sync_n;
+    if (ctl_phase) begin
+      core_rst <= ~core_sync_n;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    core_rst_ctl <= ~core_sync_n;
   end
 
   // Phase divider
-  // The phase is forced high only while both domains are in reset, so that
-  // ctl_clk runs at the core rate then and a single reset never moves it.
+  // The phase is forced high only while both synchronizers hold their reset,
+  // so that ctl_clk runs at the core rate then and a single reset never
+  // moves it. The synchronizer outputs assert at once, which also gives the
+  // phase a known value in the first cycle of a power-up reset.
   always_ff @(posedge core_clk) begin
-    ctl_phase <= (core_rst & ctl_rst) | ~ctl_phase;
+    ctl_phase <= (~core_sync_n & ~ctl_sync_n) | ~ctl_phase;
   end
 
   hbu_icg u_ctl_gate (

@@ -54,6 +54,7 @@ module hbu_top (
 
   logic                 ctl_clk;
   logic                 core_rst;
+  logic                 core_rst_ctl;
   logic                 ctl_rst;
   logic [NUM_BANKS-1:0] bank_rst_n;
 
@@ -65,8 +66,9 @@ module hbu_top (
     .scan_en    (scan_en),
     .ctl_clk    (ctl_clk),
     .ctl_phase  (ctl_phase),
-    .core_rst   (core_rst),
-    .ctl_rst    (ctl_rst),
+    .core_rst     (core_rst),
+    .core_rst_ctl (core_rst_ctl),
+    .ctl_rst      (ctl_rst),
     .bank_rst_n (bank_rst_n)
   );
 
@@ -92,7 +94,7 @@ module hbu_top (
   hbu_csr #(.NUM_BANKS(NUM_BANKS)) u_csr (
     .clk            (ctl_clk),
     .rst            (ctl_rst),
-    .core_rst       (core_rst),
+    .core_rst       (core_rst_ctl),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),

@@ -63,17 +63,23 @@ module tb_clkrst;
   int         core_edges = 0;
   bit         checking   = 1'b0;
 
+  // Edges since both reset inputs were last low together
+  int         joint_age  = 100;
+
   always @(posedge core_clk) begin
     phase_before    = ctl_phase;
-    both_before     = core_rst & ctl_rst;
+    both_before     = (core_rst_n === 1'b0) && (ctl_rst_n === 1'b0);
+    joint_age       = both_before ? 0 : joint_age + 1;
     core_rst_before = core_rst;
     last_core_edge  = $realtime;
     core_edges++;
     cycle <= cycle + 1;
     #0.1;
     if (checking && !scan_en) begin
+      // The synchronizers assert at once and release two edges after their
+      // input, and the phase follows them by one edge.
       if (both_before && ctl_phase !== 1'b1) fail("phase low with both resets in effect");
-      if (!both_before && ctl_phase !== ~phase_before) fail("phase did not alternate");
+      if (joint_age > 3 && ctl_phase !== ~phase_before) fail("phase did not alternate");
     end
     // Bank resets trail the core reset by two edges
     if (checking && bank_rst_n !== {NUM_BANKS{~core_rst_history[0]}}) begin
@@ -164,7 +170,7 @@ module tb_clkrst;
     #0.21;
     core_rst_n = 1'b1;
     latency(core_rst, 1'b0, 8, edges);
-    if (edges != 3) fail($sformatf("core reset released after %0d edges, expected 3", edges));
+    if (edges < 3 || edges > 4) fail($sformatf("core reset released after %0d edges, expected 3 or 4", edges));
     repeat (3) @(posedge core_clk);
     #0.1;
     if (bank_rst_n !== '1) fail("bank reset not released");
@@ -190,7 +196,7 @@ module tb_clkrst;
       #(offset);
       core_rst_n = 1'b1;
       latency(core_rst, 1'b0, 8, edges);
-      if (edges < 1 || edges > 3) fail($sformatf("core release took %0d edges", edges));
+      if (edges < 3 || edges > 4) fail($sformatf("core release took %0d edges", edges));
       count_edges(10, core_count, ctl_count);
     end
 
@@ -258,11 +264,11 @@ module tb_clkrst;
     #0.1;
     core_rst_n = 1'b0;
     latency(core_rst, 1'b1, 4, edges);
-    if (edges != 1) fail($sformatf("bypassed core reset took %0d edges", edges));
+    if (edges < 1 || edges > 2) fail($sformatf("bypassed core reset took %0d edges", edges));
     #0.2;
     core_rst_n = 1'b1;
     latency(core_rst, 1'b0, 4, edges);
-    if (edges != 1) fail($sformatf("bypassed core release took %0d edges", edges));
+    if (edges < 1 || edges > 2) fail($sformatf("bypassed core release took %0d edges", edges));
     @(negedge core_clk);
     scan_mode = 1'b0;
     repeat (6) @(posedge core_clk);

@@ -1,0 +1,111 @@
+# ============================================================================
+# func.sdc  Top constraints in functional mode
+# ============================================================================
+# Times in ps, loads in fF.
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# ctl_clk
+# ----------------------------------------------------------------------------
+# The clock gate passes every second core_clk pulse, so ctl_clk rises with
+# core edge 1, falls with edge 2 and rises again with edge 5 (2.0 ns, 25%
+# duty). It is defined on the gate's output, after the phase register.
+create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clkrst.u_ctl_gate.u_gate/GCLK]
+set_clock_uncertainty -setup 30 [get_clocks ctl_clk]
+set_clock_uncertainty -hold 8 [get_clocks ctl_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode holds both test inputs low. scan_mode low puts the reset
+# synchronizers in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+# scan_en low selects D at every scan flop and leaves the clock gates to
+# their enables. Shift paths are timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macro has a typical view only, so it carries twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ----------------------------------------------------------------------------
+# Boundary
+# ----------------------------------------------------------------------------
+set clock_port [get_ports core_clk]
+set inputs     [delete_from_list [all_inputs] $clock_port]
+set outputs    [all_outputs]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_load 5 $outputs
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctl_outside  [at_mean_arrival ctl_clk]
+
+# ----------------------------------------------------------------------------
+# Ingress, readback and phase
+# ----------------------------------------------------------------------------
+set core_inputs  [get_ports {in_* rb_*} -filter "direction == input"]
+set core_outputs [get_ports {in_* rb_* ctl_phase} -filter "direction == output"]
+
+set_input_delay  {*}$core_outside -max 450 $core_inputs
+set_input_delay  {*}$core_outside -min 0   $core_inputs
+set_output_delay {*}$core_outside -max 500 $core_outputs
+set_output_delay {*}$core_outside -min 0   $core_outputs
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite
+# ----------------------------------------------------------------------------
+set axi_inputs  [get_ports s_axil_* -filter "direction == input"]
+set axi_outputs [get_ports s_axil_* -filter "direction == output"]
+
+set_input_delay  {*}$ctl_outside -max 1000 $axi_inputs
+set_input_delay  {*}$ctl_outside -min 0    $axi_inputs
+set_output_delay {*}$ctl_outside -max 1000 $axi_outputs
+set_output_delay {*}$ctl_outside -min 0    $axi_outputs
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_inputs  [get_ports scan_* -filter "direction == input"]
+set scan_outputs [get_ports scan_* -filter "direction == output"]
+
+set_input_delay  {*}$core_outside -max 500 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 500 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
+
+# With scan_en held low no bank ever captures its chain inputs, so the
+# paths from the east-end scan pins into the banks are timed in shift mode
+# only.
+set_false_path -to [get_pins u_bank*/scan_in*]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+set resets [get_ports {core_rst_n ctl_rst_n}]
+
+# Both resets assert asynchronously into their synchronizers, so their
+# paths are bounded by one core period instead of a clock.
+set_max_delay -ignore_clock_latency 1000 -from $resets
+
+# Release is taken care of by the synchronizers, so there is no hold check.
+set_false_path -hold -from $resets
