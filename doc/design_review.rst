@@ -86,24 +86,25 @@ below.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                  | Status and coverage            |
 +======+==========================================+==========+======================================+================================+
-| S1   | A CLEAR sampled just after a beat on     | serious  | CLEAR drains the window, exit buffer | Fixed in the specification.    |
-|      | line 9 could zero the banks while that   |          | and banks before it clears, with     | +test=commands and             |
+| S1   | A CLEAR sampled just after a beat on     | serious  | CLEAR drains the window, exit buffer | Fixed in specification and     |
+|      | line 9 could zero the banks while that   |          | and banks before it clears, with     | RTL. +test=commands and        |
 |      | beat's atomics were still in the window  |          | in_ready and rb_req_ready low from   | +test=review (CLEAR sampled 0  |
 |      | or the exit buffer, so they counted      |          | the cycle after its sampling edge    | to 15 cycles behind an         |
-|      | after the clear although accepted before |          | (interface specification, section    | atomic), results pending.      |
-|      | it.                                      |          | 4.3).                                |                                |
+|      | after the clear although accepted before |          | (interface specification, section    | atomic).                       |
+|      | it.                                      |          | 4.3).                                | Passed in run bench-rtl-1.     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S2   | With both resets asserted, holding the   | serious  | During a joint reset ctl_clk runs at | Fixed in the specification.    |
-|      | ctl_clk divider in reset stopped         |          | the core_clk rate with ctl_phase     | +test=resets and +test=review  |
-|      | ctl_clk, so the control domain, whose    |          | held high (interface specification,  | (both resets together), four-  |
-|      | flops reset synchronously, saw no edge   |          | sections 5 and 6).                   | state reset simulation         |
-|      | and kept its old state through the       |          |                                      | (planned), results pending.    |
-|      | reset.                                   |          |                                      |                                |
+| S2   | With both resets asserted, holding the   | serious  | During a joint reset ctl_clk runs at | Fixed in specification and     |
+|      | ctl_clk divider in reset stopped         |          | the core_clk rate with ctl_phase     | RTL. +test=resets and          |
+|      | ctl_clk, so the control domain, whose    |          | held high (interface specification,  | +test=review (both resets      |
+|      | flops reset synchronously, saw no edge   |          | sections 5 and 6).                   | together) passed in run        |
+|      | and kept its old state through the       |          |                                      | bench-rtl-1. Four-state reset  |
+|      | reset.                                   |          |                                      | simulation planned.            |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| S3   | During a core reset alone the AXI slave, | serious  | The AXI ready outputs are low while  | Fixed in the specification.    |
-|      | not itself in reset, accepted a CONTROL  |          | either reset is in effect (interface | +test=resets and +test=review  |
-|      | write that the core logic could not      |          | specification, sections 2.6 and 6).  | (AXI ready during a core       |
-|      | carry out.                               |          |                                      | reset), results pending.       |
+| S3   | During a core reset alone the AXI slave, | serious  | The AXI ready outputs are low while  | Fixed in specification and     |
+|      | not itself in reset, accepted a CONTROL  |          | either reset is in effect (interface | RTL. +test=resets and          |
+|      | write that the core logic could not      |          | specification, sections 2.6 and 6).  | +test=review (AXI ready during |
+|      | carry out.                               |          |                                      | a core reset) passed in run    |
+|      |                                          |          |                                      | bench-rtl-1.                   |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 
 The rules settled by model checking, among them the read hold and the credit

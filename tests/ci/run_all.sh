@@ -47,19 +47,24 @@ step unit_back  bash tests/back/run.sh
 
 # Function checks of the unit
 step signoff_function run_signoff function signoff/hbu_top.toml \
-  --only lock,design,bench,mutants -j 12 --out build/ci/function
+  --only lock,design,bench,coverage,mutants -j 12 --out build/ci/function
+
+step signoff_bank_function run_signoff bank_function signoff/hbu_bank.toml \
+  --only lock,design,bench -j 4 --out build/ci/bank_function
 
 # Bank flow through global placement
 step flow_bank make ci-flow
 
-# Constraints of both levels, early
+# Constraints of both levels, early: the bank on its global placement, the
+# top on its synthesized netlist over the bank's views
 step early_bank run_signoff early_bank signoff/hbu_bank.toml \
   --early build/hbu_bank/gp.odb --out build/ci/early_bank
+step synth_top make top-synth
 step early_top run_signoff early_top signoff/hbu_top.toml \
   --early build/hbu_top/synth.v --out build/ci/early_top
 
-# Floorplan and scan targets
-step floorplan_bank make check-floorplan
+# Floorplan and scan targets of the placed bank
+step floorplan_bank make bank-flow-checks
 
 echo
 echo "failed steps:${failures:- none}"
