@@ -200,7 +200,7 @@ module hbu_ingress (
   assign rb_accept    = rb_req_valid & rb_req_ready;
   assign beat_accept  = in_ready & |in_valid;
 
-  assign in_mark = '{mark: 1'b1, line: rb_req_line, clear: rb_req_clear};
+  assign in_mark = {1'b1, rb_req_line, rb_req_clear};
 
   // ==========================================================================
   // Beat split
@@ -346,7 +346,7 @@ module hbu_ingress (
         take_lanes = take_lanes | (slot_lanes[k] & {LANES{read_slot[k]}});
       end
     end else begin
-      take_data = '{bin: in_bin, incr: in_incr};
+      take_data = {in_bin, in_incr};
       if (beat_accept) begin
         take_lanes = in_valid;
       end else begin
@@ -385,7 +385,7 @@ module hbu_ingress (
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (write_slot[k] && !ring_full) begin
-        slot_data[k] <= '{bin: in_bin, incr: in_incr};
+        slot_data[k] <= {in_bin, in_incr};
       end
       if (write_beat[k]) begin
         slot_mark[k]  <= '0;

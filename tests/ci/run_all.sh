@@ -44,6 +44,7 @@ run_signoff() {
 step unit_bank  bash tests/bank/run.sh
 step unit_front bash tests/front/run.sh
 step unit_back  bash tests/back/run.sh
+step xcheck     make xcheck
 
 # Function checks of the unit
 step signoff_function run_signoff function signoff/hbu_top.toml \
