@@ -14,6 +14,7 @@ module hbu_clkrst #(
   output logic                 ctl_phase,
   output logic                 core_rst,
   output logic                 core_rst_ctl,
+  output logic                 port_rst,
   output logic                 ctl_rst,
   output logic [NUM_BANKS-1:0] bank_rst_n
 );
@@ -40,6 +41,15 @@ module hbu_clkrst #(
 
   always_ff @(posedge ctl_clk) begin
     core_rst_ctl <= ~core_sync_n;
+  end
+
+  // A copy of the core reset for the ingress and readback ready outputs,
+  // kept through synthesis so that it can sit beside their pins.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (ctl_phase) begin
+      port_rst <= ~core_sync_n;
+    end
   end
 
   // Phase divider

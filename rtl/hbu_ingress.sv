@@ -5,6 +5,7 @@
 module hbu_ingress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
 
   input  logic [3:0]  in_valid,
@@ -195,8 +196,8 @@ module hbu_ingress (
   logic                        beat_accept;
   mark_t                       in_mark;
 
-  assign in_ready     = in_ready_q & ~rst;
-  assign rb_req_ready = rb_req_ready_q & ~rst;
+  assign in_ready     = in_ready_q & ~port_rst;
+  assign rb_req_ready = rb_req_ready_q & ~port_rst;
   assign rb_accept    = rb_req_valid & rb_req_ready;
   assign beat_accept  = in_ready & |in_valid;
 

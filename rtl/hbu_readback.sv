@@ -107,7 +107,28 @@ module hbu_readback #(
     assign slot_data[k] = data_q;
   end
 
-  // Response
-  assign rb_data = rb_valid ? slot_data[rb_beat] : '0;
+  // Response register
+  // The beat leaves from a register, so the readback output budget holds
+  // no multiplexer. A beat arriving in the cycle it is due bypasses its slot.
+  logic [255:0] data_next;
+
+  always_comb begin
+    data_next = '0;
+    if (filled_next[beat_next]) begin
+      if (beat_in && arrive_index == beat_next) begin
+        data_next = beat_data;
+      end else begin
+        data_next = slot_data[beat_next];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rb_data <= '0;
+    end else begin
+      rb_data <= data_next;
+    end
+  end
 
 endmodule

@@ -55,6 +55,7 @@ module hbu_top (
   logic                 ctl_clk;
   logic                 core_rst;
   logic                 core_rst_ctl;
+  logic                 port_rst;
   logic                 ctl_rst;
   logic [NUM_BANKS-1:0] bank_rst_n;
 
@@ -68,6 +69,7 @@ module hbu_top (
     .ctl_phase  (ctl_phase),
     .core_rst     (core_rst),
     .core_rst_ctl (core_rst_ctl),
+    .port_rst     (port_rst),
     .ctl_rst      (ctl_rst),
     .bank_rst_n (bank_rst_n)
   );
@@ -172,6 +174,7 @@ module hbu_top (
   hbu_ingress u_ingress (
     .clk            (core_clk),
     .rst            (core_rst),
+    .port_rst       (port_rst),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_bin         (in_bin),
