@@ -175,6 +175,27 @@ either reset is in effect (section 6). A read and a write handled in the same
 cycle are independent: a read of a register written at the same edge returns
 the old value.
 
+2.7 Window and transfers
+------------------------
+
+Counts reach the banks in UPDATE transfers, one line each, whose number is
+seen in EVT_UPDATES. The window holds six entries of one line each. Atomics on
+a line that has an entry are added to it. A line without an entry takes a
+free entry, and takes the oldest entry only when none is free. An entry leaves
+as one UPDATE transfer only in these cases:
+
+* AGE_LIMIT cycles have passed since the beat that started it was accepted;
+* one of its deltas reaches 192;
+* a joining beat could carry a delta past 255, judged by a bound equal to the
+  sum, over the entry's beats, of the bitwise OR of each beat's valid
+  increments (the entry then leaves first, and the beat starts it afresh);
+* its entry is taken for another line;
+* FLUSH or CLEAR;
+* a readback names its line.
+
+With no other traffic, a beat accepted fewer than AGE_LIMIT cycles after the
+beat that started its line's entry joins that entry.
+
 3 Bank partition
 ================
 

@@ -181,6 +181,64 @@ module hbu_axil_master (
   endtask
 
   // --------------------------------------------------------------------------
+  // Second write behind a held response
+  // --------------------------------------------------------------------------
+  // bready stays low for hold ctl_clk cycles after the first write is taken,
+  // while the second write is offered. early counts handshakes of the second
+  // write at edges before the first response was taken.
+  task automatic write_held(input bit [11:0] address [2], input bit [31:0] data [2], input int hold,
+                            output bit [1:0] response [2], output int done, output int early);
+    bit [4:0] handshakes;
+    int offered;
+    int answered;
+    bit address_taken;
+    bit data_taken;
+    int held;
+    int waited;
+    offered       = 0;
+    answered      = 0;
+    address_taken = 0;
+    data_taken    = 0;
+    held          = 0;
+    waited        = 0;
+    early         = 0;
+    response[0]   = 0;
+    response[1]   = 0;
+    align();
+    forever begin
+      if (abort) break;
+      if (offered < 2) begin
+        awaddr = address[offered];
+        wdata  = data[offered];
+        wstrb  = 4'hF;
+      end
+      awvalid = offered < 2 && !address_taken;
+      wvalid  = offered < 2 && !data_taken;
+      bready  = offered > 0 && held >= hold;
+      ctl_edge(handshakes);
+      if (offered == 1 && answered == 0 && (handshakes[0] || handshakes[1]) && !handshakes[2]) early++;
+      if (handshakes[0]) address_taken = 1;
+      if (handshakes[1]) data_taken = 1;
+      if (address_taken && data_taken) begin
+        offered++;
+        address_taken = 0;
+        data_taken    = 0;
+      end
+      if (offered > 0) held++;
+      if (handshakes[2] && answered < 2) begin
+        response[answered] = bresp_seen;
+        answered++;
+      end
+      waited++;
+      if (answered == 2 || waited > patience) break;
+    end
+    done    = answered;
+    awvalid = 0;
+    wvalid  = 0;
+    bready  = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Two reads back to back
   // --------------------------------------------------------------------------
   task automatic read_pair(input bit [11:0] address [2], output bit [31:0] data [2], output int done);

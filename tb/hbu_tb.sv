@@ -1072,6 +1072,31 @@ module hbu_tb;
                                                 index - 5, achieved[index]));
     $display("CHECK readback: requests 0 to 5 cycles after a beat on their line and beats 1 to 5 cycles after, with and without clear");
 
+    // Readback right behind a beat, every line
+    // The request reaches the bank one cycle behind the line's update, so a
+    // missing line lock returns the count from before the beat.
+    for (int distance = 0; distance < 2; distance++) begin
+      int reached;
+      reached = 0;
+      for (line = 0; line < LINES; line++) begin
+        offset = int'(below(COUNTERS));
+        fork
+          offer_beat(4'hF, line_bins(line, offset, (offset + 7) % 32, (offset + 13) % 32, (offset + 26) % 32),
+                     {8'(1 + below(255)), 8'(1 + below(255)), 8'(1 + below(255)), 8'(1 + below(255))}, beat_edge);
+          begin
+            cycles(distance);
+            offer_request(line, chance(50), request_edge);
+          end
+        join
+        if (request_edge - beat_edge == longint'(distance)) reached++;
+        wait_readback("of the line sweep");
+      end
+      if (reached != LINES)
+        error($sformatf("line sweep: request %0d cycles after its beat reached on %0d of %0d lines",
+                        distance, reached, LINES));
+    end
+    $display("CHECK readback: every line read 0 and 1 cycles after a beat on it");
+
     // Random traffic on six lines of three banks
     choose_lines(6, 3);
     rb_ready_percent = 70;
@@ -1318,6 +1343,26 @@ module hbu_tb;
     stop_traffic();
     wait_idle("after traffic on counters near bit 31");
     read_traffic_lines();
+    // Carry into the upper 24 bits on every bank and counter
+    for (int round = 0; round < 2; round++) begin
+      bit [7:0] least;
+      least = round == 0 ? 8'h80 : 8'h40;
+      preload(round == 0 ? 32'hFFFF_FF80 : 32'h1234_56C0);
+      ingress_mode = INGRESS_MANUAL;
+      traffic_lines.delete();
+      for (int bank = 0; bank < NUM_BANKS; bank++) traffic_lines.push_back(int'(below(LINES_PER_BANK)) * NUM_BANKS + bank);
+      foreach (traffic_lines[index]) begin
+        for (int quarter = 0; quarter < COUNTERS / 4; quarter++) begin
+          for (int lane = 0; lane < 4; lane++) increments[8 * lane +: 8] = least + 8'(below(256 - least));
+          offer_beat(4'hF, line_bins(traffic_lines[index], 4 * quarter, 4 * quarter + 1, 4 * quarter + 2, 4 * quarter + 3),
+                     increments, beat_edge);
+        end
+      end
+      wait_idle("after carries on every counter");
+      read_traffic_lines();
+    end
+    $display("CHECK overflow: carries into counters preloaded to FFFFFF80 and 123456C0 on all 32 counters of every bank");
+
     check_events("after the overflow test");
     $display("CHECK overflow: counters preloaded to FFFFFF00, FFFFFFFF and 7FFFFFF0 saturate and clear by READ_CLEAR");
   endtask
@@ -1487,6 +1532,31 @@ module hbu_tb;
     axil.bready_percent = 100;
     axil.rready_percent = 100;
     $display("CHECK axil: second write and read offered before the first response, bready and rready 20%% and 100%%");
+
+    // Second write while the first response is held
+    for (int round = 0; round < 3; round++) begin
+      bit [11:0] addresses [2];
+      bit [31:0] values [2];
+      bit [1:0]  responses [2];
+      bit [1:0]  expected [2];
+      int        count;
+      int        early;
+      addresses[0] = round == 2 ? unmapped_address() : REG_AGE_LIMIT;
+      addresses[1] = round == 1 ? unmapped_address() : REG_AGE_LIMIT;
+      values[0]    = 32'(3 + round);
+      values[1]    = 32'(11 + round);
+      foreach (addresses[index]) expected[index] = model.write_response(addresses[index]);
+      axil.write_held(addresses, values, 16, responses, count, early);
+      if (count != 2) error($sformatf("write behind a held response: %0d of 2 answered", count));
+      if (early != 0)
+        error($sformatf("second write taken %0d times while the first response waited for bready", early));
+      foreach (responses[index])
+        if (responses[index] != expected[index])
+          error($sformatf("write %0d behind a held response: bresp %0d, expected %0d", index, responses[index],
+                          expected[index]));
+      expect_register(REG_AGE_LIMIT, round == 1 ? values[0] : values[1], "AGE_LIMIT after a held write response");
+    end
+    $display("CHECK axil: second write offered while bready is held low for 16 cycles, responses in order");
 
     // Random concurrent reads and writes
     axil.bready_percent = 50;
@@ -1672,6 +1742,41 @@ module hbu_tb;
   // ==========================================================================
   // Directed cases of the second review
   // ==========================================================================
+  // ==========================================================================
+  // Window exits on a quiet unit
+  // ==========================================================================
+  // Six lines fill the six entries, each takes 150 and then 30 on one
+  // counter 13 cycles later, so each must leave exactly once (interface
+  // specification, section 2.7).
+  task automatic test_window();
+    longint unsigned beat_edge;
+    bit [31:0] updates_first;
+    bit [31:0] updates_last;
+    bit [55:0] addresses [2];
+    int lines [6];
+    reg_write(REG_AGE_LIMIT, 16);
+    ingress_mode = INGRESS_MANUAL;
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      for (int index = 0; index < 6; index++) lines[index] = int'(below(LINES / 6)) * 6 + index;
+      addresses[0] = 0;
+      addresses[1] = 0;
+      for (int index = 0; index < 6; index++)
+        addresses[index / 4][14 * (index % 4) +: 14] = 14'(lines[index] * COUNTERS + counter);
+      reg_read(REG_EVT_UPDATES, updates_first);
+      offer_beat(4'hF, addresses[0], {4{8'd150}}, beat_edge);
+      offer_beat(4'h3, addresses[1], {4{8'd150}}, beat_edge);
+      cycles(11);
+      offer_beat(4'hF, addresses[0], {4{8'd30}}, beat_edge);
+      offer_beat(4'h3, addresses[1], {4{8'd30}}, beat_edge);
+      wait_idle("after six lines on one counter");
+      reg_read(REG_EVT_UPDATES, updates_last);
+      if (updates_last - updates_first != 6)
+        error($sformatf("counter %0d: %0d UPDATE transfers for 6 lines", counter, updates_last - updates_first));
+      for (int index = 0; index < 6; index++) read_back(lines[index], 1);
+    end
+    $display("CHECK window: six lines on each counter position leave once each");
+  endtask
+
   task automatic test_review();
     longint unsigned beat_edge;
     longint unsigned sample_edge;
@@ -1774,7 +1879,10 @@ module hbu_tb;
       "backpressure": test_backpressure();
       "axil":         test_axil();
       "resets":       test_resets();
-      "review":       test_review();
+      "review": begin
+        test_review();
+        test_window();
+      end
       default:        error($sformatf("unknown test %s", test_name));
     endcase
     cycles(4);
