@@ -516,21 +516,35 @@ the unit if every one of them were swapped, so the limit holds with room.
 7 Sizes
 =======
 
-The table below holds the planned figures. The first synthesis figures
-replace them.
+The table below gives the planned figures and those of the first synthesis
+of each level (signoff size check, commit of the trial netlist). The
+synthesized figure counts every mapped cell, buffers included. The bank is
+about half its planned size, because its 32 saturating adders map to fewer
+cells than estimated. The top is three times its plan, because the window's
+192 fold adders and 1,536 delta flops and the exit buffer's selection logic
+are larger than estimated. The top's logic cells without buffers and ties
+(53,195) stay under the 60,000 that the size check allows.
 
 **Synthesis cell counts**
 
 =================  ==============  ==============  ==============
 Level              Cells, planned  Cells, synth.   Macros
 =================  ==============  ==============  ==============
-hbu_bank           23,000          (pending)       4
-hbu_top            20,000          (pending)       0
-unit, 8 banks      204,000         (pending)       32
+hbu_bank           23,000          11,922          4
+hbu_top            20,000          60,563          0
+unit, 8 banks      204,000         155,939         32
 =================  ==============  ==============  ==============
 
-The top's figure is above the 16,000 of the requirements because the exit
-buffer needed for the uniform-bin rate adds about 4,000 cells.
+NUM_BANKS stays at 8. With 4 banks the unit would hold about 108,000 cells,
+and with 8 about 156,000 at synthesis and about 170,000 once scan, repair and
+the clock tree are placed, which is nearer the 200,000 of the requirements.
+
+With the synthesized bank the planned outline of section 3.2 placed at 47.8%
+utilization. The outline was derived again from the placed cell area, at the
+same width and 302 rows: 189.972 x 81.540 um, placed at 52.9%. The die,
+which the top's flow derives from the bank outline, is 830.088 x 189.000 um,
+a ratio of 4.39. The tables of sections 3.2 and 3.3 keep the planned
+derivation, and the flow settings hold the outlines in use.
 
 8 Model checking
 ================
