@@ -79,10 +79,13 @@ build/$(1)/place.odb: build/$(1)/gp.odb
 endef
 
 bank_late_scripts := flow/hbu_bank/clock.tcl flow/hbu_bank/cts.tcl \
-	flow/hbu_bank/views.tcl
+	flow/hbu_bank/route.tcl flow/hbu_bank/views.tcl
+
+top_late_scripts := flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl \
+	flow/hbu_top/route.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl
 
 $(eval $(call level_rules,hbu_bank,bank,$(bank_rtl),$(bank_late_scripts)))
-$(eval $(call level_rules,hbu_top,top,$(rtl_files)))
+$(eval $(call level_rules,hbu_top,top,$(rtl_files),$(top_late_scripts)))
 
 # ============================================================================
 # Bank stages after placement
@@ -103,6 +106,9 @@ bank-flow:  bank-final bank-views
 build/hbu_bank/cts.stamp: FORCE
 	@$(call stamp,flow/hbu_bank/clock.tcl flow/hbu_bank/cts.tcl)
 
+build/hbu_bank/route.stamp: FORCE
+	@$(call stamp,flow/hbu_bank/route.tcl)
+
 build/hbu_bank/cts.odb: build/hbu_bank/place.odb build/hbu_bank/cts.stamp
 	cp build/hbu_bank/place.odb $(bank_results)/3_place.odb
 	cp build/hbu_bank/place.sdc $(bank_results)/3_place.sdc
@@ -110,7 +116,7 @@ build/hbu_bank/cts.odb: build/hbu_bank/place.odb build/hbu_bank/cts.stamp
 	cp $(bank_results)/4_cts.odb $@
 	cp $(bank_results)/4_cts.sdc build/hbu_bank/cts.sdc
 
-build/hbu_bank/grt.odb: build/hbu_bank/cts.odb
+build/hbu_bank/grt.odb: build/hbu_bank/cts.odb build/hbu_bank/route.stamp
 	cp build/hbu_bank/cts.odb $(bank_results)/4_cts.odb
 	cp build/hbu_bank/cts.sdc $(bank_results)/4_cts.sdc
 	$(bank_orfs) do-5_1_grt

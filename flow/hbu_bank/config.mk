@@ -61,6 +61,7 @@ export PDN_TCL             = flow/hbu_bank/pdn.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+export FASTROUTE_TCL         = flow/hbu_bank/fastroute.tcl
 
 # Clock wires are estimated on M5, where the tree is routed, not at the
 # platform's default of 51 ohm/um.
@@ -69,8 +70,11 @@ export LAYER_PARASITICS_FILE = flow/hbu_bank/parasitics.tcl
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/scan/stitch.tcl
+# The cells fill about a quarter of the free rows. A low target density
+# spreads them, which leaves room for the wires through the channel mouths.
+export PLACE_DENSITY         = 0.40
+export POST_GLOBAL_PLACE_TCL = flow/hbu_bank/global_place.tcl
+export PRE_RESIZE_TCL        = flow/hbu_bank/macro_nets.tcl
 export POST_RESIZE_TCL       = flow/hbu_bank/place_repair.tcl
 export SKIP_REPORT_METRICS   = 1
 
@@ -80,7 +84,8 @@ export SKIP_REPORT_METRICS   = 1
 export PRE_CTS_TCL            = flow/hbu_bank/clock.tcl
 export POST_CTS_TCL           = flow/hbu_bank/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+                                BUFx16f_ASAP7_75t_SL
 
 # Hold is repaired with a margin at the fast corner, because flat timing
 # across both levels reads a few ps worse than the bank alone.
@@ -90,5 +95,6 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = flow/hbu_bank/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -29,3 +29,20 @@ utl::info FLW 931 [format "facing channels %.3f and %.3f um, plain channel %.3f 
 foreach inst $macros {
     hbu::keepout $inst {*}$hbu::macro_halo
 }
+
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+# Every wire between a read-modify-write channel and the queue rows passes
+# the channel's mouth, below the macro row. Cells there are held to half
+# density, so the mouth keeps its vertical tracks for those wires.
+lassign [hbu::macro_row] origins row_y
+lassign [hbu::master_size $hbu::macro_master] macro_width
+foreach {left right} {0 1 2 3} {
+    set x1 [expr {[lindex $origins $left] + $macro_width}]
+    set x2 [lindex $origins $right]
+    set mouth [odb::dbBlockage_create [hbu::block] \
+        [hbu::dbu $x1] [hbu::dbu [expr {$row_y - $hbu::mouth_depth}]] \
+        [hbu::dbu $x2] [hbu::dbu [expr {$row_y + $hbu::mouth_depth}]]]
+    $mouth setMaxDensity 50
+}

@@ -3,13 +3,16 @@
 # ============================================================================
 
 namespace eval hbu {
-    # Macro row along the north edge, macro k holding counters 8k to 8k+7
+    # Macro row along the north edge, macro k holding counters 8k to 8k+7.
+    # The plain channel is narrower than the two keep-outs, so it holds no
+    # rows, and the facing channels take the width for their wires.
     variable macro_master  fakeram7_64x256
     variable macro_orient  {MY R0 MY R0}
-    variable plain_channel 8.964
+    variable plain_channel 3.996
     variable macro_x_grid  0.108
     variable macro_y_grid  0.048
     variable macro_halo    {2.0 1.0}
+    variable mouth_depth   4.0
 
     # Supply straps, which are also the supply pins
     variable strap [dict create layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35]
