@@ -18,20 +18,64 @@ build/hbu_top/synth.v: | $(BANK_VIEWS)/hbu_bank_SS.lib
 build/hbu_top/floorplan.odb: $(BANK_VIEWS)/hbu_bank.lef $(BANK_VIEWS)/hbu_bank_SS.lib
 
 # ============================================================================
+# Top level stages after placement
+# ============================================================================
+# Each stage starts from the database that the stage before it saved.
+top_results = $(call results,hbu_top)
+top_orfs    = $(call orfs,hbu_top)
+
+.PHONY: top-cts top-grt
+
+top-cts: build/hbu_top/cts.odb
+top-grt: build/hbu_top/grt.odb
+
+build/hbu_top/cts.stamp: FORCE
+	@$(call stamp,flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl)
+
+build/hbu_top/cts.odb: build/hbu_top/place.odb build/hbu_top/cts.stamp
+	cp build/hbu_top/place.odb $(top_results)/3_place.odb
+	cp build/hbu_top/place.sdc $(top_results)/3_place.sdc
+	$(top_orfs) do-4_1_cts do-4_cts
+	cp $(top_results)/4_cts.odb $@
+	cp $(top_results)/4_cts.sdc build/hbu_top/cts.sdc
+
+build/hbu_top/grt.stamp: FORCE
+	@$(call stamp,flow/hbu_top/route.tcl)
+
+build/hbu_top/grt.odb: build/hbu_top/cts.odb build/hbu_top/grt.stamp
+	cp build/hbu_top/cts.odb $(top_results)/4_cts.odb
+	cp build/hbu_top/cts.sdc $(top_results)/4_cts.sdc
+	$(top_orfs) do-5_1_grt
+	cp $(top_results)/5_1_grt.odb $@
+	cp $(top_results)/5_1_grt.sdc build/hbu_top/grt.sdc
+
+# ============================================================================
 # Bank views
 # ============================================================================
-# Abstract and timing model of the bank, taken from its most advanced
-# database so far. Make the top with -o on that database, so that the bank's
-# own work area is never rebuilt from here.
+# Abstract and timing model of the bank, from a copy of its most advanced
+# database. The copy is taken only by make top-bank-snapshot, so the top
+# never reads the bank's work area while the bank flow writes it, and never
+# rebuilds it.
 bank_databases := $(wildcard build/hbu_bank/final.odb build/hbu_bank/route.odb \
 	build/hbu_bank/cts.odb build/hbu_bank/place.odb build/hbu_bank/floorplan.odb)
-BANK_VIEW_DB ?= $(or $(shell ls -t $(bank_databases) 2>/dev/null | head -n 1),build/hbu_bank/place.odb)
+BANK_VIEW_DB  ?= $(or $(shell ls -t $(bank_databases) 2>/dev/null | head -n 1),build/hbu_bank/place.odb)
+BANK_SNAPSHOT := build/top_flow/bank_snapshot/hbu_bank.odb
 
-.PHONY: top-bank-views
+.PHONY: top-bank-snapshot top-bank-views
+top-bank-snapshot:
+	mkdir -p $(dir $(BANK_SNAPSHOT))
+	cp $(BANK_VIEW_DB) $(BANK_SNAPSHOT)
+
+# A checkout with no snapshot takes the bank's newest database, which a
+# fresh build folder gets from the bank's placement.
+$(BANK_SNAPSHOT): | $(BANK_VIEW_DB)
+	mkdir -p $(dir $@)
+	cp $(BANK_VIEW_DB) $@
+
 top-bank-views: $(BANK_VIEWS)/hbu_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/hbu_bank_$(corner).lib)
 
-$(BANK_VIEWS)/hbu_bank_%.lib: $(BANK_VIEW_DB) flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc
-	VIEW_CORNER=$* VIEW_DIR=$(BANK_VIEWS) BANK_DB=$(BANK_VIEW_DB) \
+$(BANK_VIEWS)/hbu_bank_%.lib: $(BANK_SNAPSHOT) flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc
+	VIEW_CORNER=$* VIEW_DIR=$(BANK_VIEWS) BANK_DB=$(BANK_SNAPSHOT) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		FLOW_HOME=$(FLOW_HOME) \
 		DESIGN_CONFIG=flow/hbu_bank/config.mk \

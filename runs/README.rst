@@ -12,8 +12,8 @@ HBU implementation runs
 Each row is one run that decided something. Timing is setup at SS with 5%
 OCV and 30 ps setup uncertainty unless a row says otherwise, and rests on
 the typical-only fakeram view, so every figure is an estimate until sign-off.
-Hold is the worst hold slack at the corner named. Overflow is the global
-router's total. Area is the standard-cell area without macros. A dash means
+Hold is the worst hold slack at the corner named (id. for SS with ideal
+clocks before the tree). Overflow is the global router's total. Area is the standard-cell area without macros. A dash means
 the stage did not produce the figure.
 
 The runs are listed below.
@@ -24,6 +24,17 @@ Run                  Commit      Stage    WNS (ps)   TNS (ps)    Hold (ps)   Ove
 bank-place-1         8c2636a     place    -38.4      -966.7      +11.0 SS    \-          \-       1,866         hbu_bank-outline.rst
 bank-place-2         (outline)   place    +14.7      0.0         \-          \-          \-       1,869         hbu_bank-outline.rst
 top-place-1          52ccbb1     place    -385.2     -1,197.0    \-          182,586     \-       8,728         hbu_top-place.rst
+bank-grt-1           (working)   grt      +15.3      0.0         +9.9 FF     3,081       \-       2,091         hbu_bank-congestion.rst
+bank-grt-2           (working)   grt      \-         \-          \-          954         \-       \-            hbu_bank-congestion.rst
+bank-grt-3           (working)   grt      +10.4      0.0         +9.9 FF     182         \-       \-            hbu_bank-congestion.rst
+bank-grt-4           (working)   grt      +10.2      0.0         +9.7 FF     217         \-       \-            hbu_bank-congestion.rst
+bank-gp-5            (working)   gp       \-         \-          \-          \-          \-       \-            hbu_bank-congestion.rst
+bank-grt-6           (working)   grt      \-         \-          \-          0           \-       \-            hbu_bank-congestion.rst
+bank-route-7         (working)   route    +0.5       0.0         +10.0 FF    0           12       2,124         hbu_bank-congestion.rst
+top-place-2          (working)   place    -50.6      -853.4      +40.2 id.   \-          \-       8,930         hbu_top-place.rst
+top-grt-3            (working)   grt      -480.8     -747.7      +40.2 id.   32          \-       9,336         hbu_top-congestion.rst
+top-place-4          (working)   place    -473.9     -3,469.0    +40.3 id.   \-          \-       10,000        hbu_top-cts.rst
+top-cts-4            (working)   cts      -422.9     -4,822.2    -4.1 SS     \-          \-       10,684        hbu_top-cts.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 2 Bench runs

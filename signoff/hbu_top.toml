@@ -40,5 +40,11 @@ ports  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 stage  = "layout"
 reason = "scan flops replace the top's plain flops after the floorplan, and the top's four chains are stitched after global placement"
 
+# One lockup latch where chain 0 passes from ctl_clk to core_clk
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "chain 0 hands over from the ctl_clk flops to the core_clk flops through a lockup latch, open while ctl_clk is low"
+
 [power]
 mode = "func"

@@ -18,6 +18,19 @@ foreach lib [concat $::env(${platform}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] 
 read_db $source_db
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A database with its clock tree gives views with the bank's own insertion
+# and the port's load of one tree buffer, so its clocks are propagated. The
+# tree is built when the port no longer reaches every register.
+set block [ord::get_db_block]
+set registers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        incr registers
+    }
+}
+set port_loads [llength [[[$block findBTerm core_clk] getNet] getITerms]]
+set ::clock_tree_built [expr {$port_loads < $registers}]
+
 # The bank's own SDC, read without drivers: write_timing_model would count
 # the clock port's driving cell into every arc.
 set ::env(BANK_VIEWS) 1
@@ -43,4 +56,4 @@ write_timing_model -library_name hbu_bank_$corner -cell_name hbu_bank $view_dir/
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/hbu_bank.lef
 }
-utl::info FLW 970 "bank views for $corner from $source_db, $unplaced cells unplaced"
+utl::info FLW 970 "bank views for $corner from $source_db, $unplaced cells unplaced, tree built $::clock_tree_built"

@@ -52,7 +52,12 @@ export HBU_EDGE_X        = 2.7
 export HBU_EDGE_Y        = 5.4
 export HBU_PLAIN_CHANNEL = 10.8
 export HBU_COLUMN        = 43.2
-export HBU_SPINE         = 15.12
+
+# 112 rows. The spine carries about 850 wires on either side of the column
+# (two lanes of 264 bits, the chained readback of 256 bits, bank control and
+# scan), which fill about 30 um of M4 and M6 at their 0.048 and 0.064 um
+# pitches once the M6 straps and the router's reserve are taken off.
+export HBU_SPINE         = 30.24
 
 die_size := $(shell awk 'BEGIN { \
 	printf "%.3f %.3f", \
@@ -75,6 +80,9 @@ export POST_MACRO_PLACE_TCL = flow/hbu_top/keepouts.tcl
 export TAPCELL_TCL          = flow/lib/taps.tcl
 export PDN_TCL              = flow/hbu_top/pdn.tcl
 
+# Clock wires are estimated on M6, where the trunk and H-tree run
+export LAYER_PARASITICS_FILE = flow/hbu_top/parasitics.tcl
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -91,8 +99,29 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Repair buffers on nets across a bank land up to half a bank height (167
 # rows) from the nearest row, beyond the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
+export POST_GLOBAL_PLACE_TCL = flow/hbu_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/hbu_top/place_repair.tcl
 
 # An input that gates the clock ahead of its reference pin (scan_en at the
 # clock gates) keeps the metrics' report_checks from ending.
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk and H-tree are placed by script, and the tree builder only adds
+# the leaf trees below them. The SDC is read again on the built tree, under
+# a name of its own because SDC_FILE is gone by then.
+export PRE_CTS_TCL            = flow/hbu_top/clock.tcl
+export POST_CTS_TCL           = flow/hbu_top/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = flow/hbu_top/func.sdc
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = flow/hbu_top/route.tcl

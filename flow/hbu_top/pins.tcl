@@ -43,7 +43,7 @@ lappend ingress in_ready rb_req_valid {*}[hbu::bus rb_req_line 0 8] rb_req_clear
 set readback [concat rb_ready rb_valid [hbu::bus rb_beat 0 1] [hbu::bus rb_data 0 255]]
 
 set middle_left  [expr {$centre - 45.0}]
-set middle_right [expr {$centre + 120.0}]
+set middle_right [expr {$centre + 60.0}]
 if {$middle_left < $die_width / 3 || $middle_right > 2 * $die_width / 3} {
     utl::error FLW 985 "ingress and readback pins leave the middle third of the south edge"
 }

@@ -3,9 +3,13 @@
 # ============================================================================
 
 namespace eval hbu {
-    # Bank instances, u_bank0 to u_bank7
+    # Bank instances, u_bank0 to u_bank7. The flow clears MACRO_PLACE_HALO
+    # after the floorplan, where it is no longer needed.
     variable macro_master hbu_bank
-    variable macro_halo   $::env(MACRO_PLACE_HALO)
+    variable macro_halo   {}
+    if {[info exists ::env(MACRO_PLACE_HALO)]} {
+        set macro_halo $::env(MACRO_PLACE_HALO)
+    }
 
     # Core straps in the top's own area, on the bank's pitch
     variable strap [dict create layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35]

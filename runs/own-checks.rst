@@ -1,0 +1,157 @@
+.. ============================================================================
+.. own-checks.rst  First runs of the project's own checks
+.. ============================================================================
+
+=====================================================
+Own checks: first runs on the placed and tree stages
+=====================================================
+
+1 Runs
+======
+
+The four checks beside the sign-off command (``make own-checks``) were run on
+the most advanced databases that existed: the bank after global routing
+(``build/hbu_bank/grt.odb``, and ``place.odb`` for the first scan run) and
+the top after clock tree synthesis (``build/hbu_top/cts.odb``). No level had
+been extracted, so every timing figure below rests on wires estimated from
+the placement and on the typical-only SRAM view, and is an estimate.
+
+The results are listed below.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Cause
+===============  ==============================  ======  ====================================================
+scan-check       bank place, top place           FAIL    bank passes, the unit netlist does not compile
+scan-check       bank grt, top cts               FAIL    bank passes, the unit netlist does not compile
+clock-check      bank grt, top cts               FAIL    core_clk skew 129.2 ps, ctl_clk insertion 468.0 ps
+flat-timing      none                            FAIL    no final netlists and no extracted SPEF
+figures-check    bank grt, top cts               PASS    SLVT 16.1%, hold cells 5.5% of cell area
+===============  ==============================  ======  ====================================================
+
+2 Scan shift
+============
+
+The trace finds every chain from its ``scan_in`` port and counts flops and
+inversions, passing through each bank instance by the bank's own trace. Every
+scan flop lies on a chain at both levels.
+
+::
+
+    chain  0    615 flops  inversion 1    129 bits  flushed
+    ...
+    SCAN PASS: 4 chains, longest 615 flops, 743 shift cycles
+
+The unit's trace gives chains 0 to 3 of 1,970, 1,971, 1,970 and 1,971 flops
+(inversion 0, 1, 0, 1) and chains 4 to 35 of 615 flops each through the eight
+banks. The unit netlist then stops Icarus, because 617 buffers of the scan
+enable tree carry the name of the net they drive (``scan_enable_leaf_*``,
+``scan_enable_branch_*``, ``scan_enable_trunk_*``). Verilog gives nets and
+instances one name space, so any simulator or LVS netlist reader will refuse
+it::
+
+    hbu_top.v:294389: error: 'scan_enable_branch_0' has already been declared in this scope.
+    SCAN FAIL: unit simulation does not build
+
+The same names break the estimated SPEF, whose internal nodes
+(``scan_enable_trunk_6:7``) are read as pins of the buffer (46,773
+warnings of kind 1652 in the clock session). The buffers must be renamed
+where the scan enable tree is built. To see past
+this fault, the instances were renamed in a copy of the place-stage netlist
+under ``build/own_checks/scan/diag`` and simulated by hand. All 36 chains
+then flushed in 2,099 shift cycles, including chain 0 through its lockup
+latch. The same run on the tree-stage netlist is recorded in section 7.
+
+3 Clock insertion and skew
+==========================
+
+The figures are late rise arrivals at SS with the 5% derate, measured flat
+from the ``core_clk`` port. The bank's clock port is read at the first cell
+input behind it. They are listed below.
+
+======================  =======  ==========  ==========  ==========
+Group                   Sinks    Min (ps)    Max (ps)    Spread
+======================  =======  ==========  ==========  ==========
+all core_clk sinks      27,497   442.2       571.4       129.2
+top flops               7,785    442.2       571.4       129.2
+bank flops (each)       2,460    495.3       524.5       27.2
+bank SRAM clock pins    4        465.6       479.9       12.3
+bank clock ports        8        259.5       260.9       1.4
+ctl_clk flops           102      466.5       468.0       1.5
+======================  =======  ==========  ==========  ==========
+
+Insertion (571.4 ps against 590) and the R0 against MX difference at the
+bank clock port (1.4 ps against 20) hold. The skew fails at 129.2 ps against
+100, and all of it lies in the top's own flops: the earliest is
+``u_dispatch.entry_delta[1831]`` at 442.2 ps and the latest ``ing_incr[9]``
+at 571.4 ps, against the plan's 490 to 530 ps. The banks sit inside the plan's
+windows. ``ctl_clk`` reaches its flops at 468.0 ps against 420.
+
+4 Flat timing
+=============
+
+No final netlist and no extracted SPEF exists for either level, so the check
+fails on its inputs. To try the sessions, they were run once on the netlists
+and placement estimates of section 3 (the SS estimate standing in at FF too).
+Those figures are listed below and decide nothing.
+
+=======  ======  ==============  ==============  =============  =============
+Mode     Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
+=======  ======  ==============  ==============  =============  =============
+func     SS      -495.9          -12,281.6       -13.9          -2,281.3
+func     FF      -341.0          -2,788.5        -27.8          -10,961.1
+shift    SS      +4,855.0        0.0             -361.8         -1,064.6
+shift    FF      +4,919.6        0.0             -249.9         -768.9
+=======  ======  ==============  ==============  =============  =============
+
+The worst func setup paths end at bank scan flop SI pins. The top's func
+constraints cut them with ``set_false_path -to [get_pins u_bank*/scan_in*]``,
+which names the banks' module pins. In a flat read those are hierarchical
+pins, and the tool drops all 32 (Warning 1551), so the flat result will
+differ from the top's own until the exception also names the ports or leaf
+pins. The ``scan_out`` outputs also fail setup in func by up to 341 ps at FF.
+
+5 Figures
+=========
+
+The cells are the standard cells with a function (fillers, decaps and taps
+left out). Hold repair cells are counted by the name that the resizer gives
+them (``hold<N>``), and all are BUFx2. The figures are listed below.
+
+==========================  ===========  ===========  ===========
+Figure                      Bank         Top          Unit
+==========================  ===========  ===========  ===========
+cells                       15,134       72,439       193,511
+utilization                 54.5%        \-           \-
+SLVT share of cells         17.7%        13.6%        16.1%
+hold repair cells           2,187        3,257        20,753
+hold cell area share        7.5%         2.2%         5.5%
+==========================  ===========  ===========  ===========
+
+Utilization counts cells, taps and macros over the core, and is the same
+for every bank instance. The bank's hold cells already take 7.5% of its
+cell area before detailed routing.
+
+6 Failing inputs
+================
+
+Each check was run once on an input made to fail, under
+``build/own_checks/bad``. The results are listed below.
+
+===============  ================================================  ==========================================================
+Check            Input                                             Result
+===============  ================================================  ==========================================================
+scan-check       placed bank with chain 1's first flop SE tied     chain 1: 129 wrong of 129 bits, chain 2 broken and missing,
+                 low and chain 2's first SI on its own QN          615 flops on no chain, SCAN CHECK FAIL
+clock-check      empty bank SPEF                                   Error 1670 syntax error, CLOCK CHECK FAIL
+clock-check      missing top database                              CLOCK CHECK FAIL: no database
+flat-timing      bank netlist reduced to its ports                 see section 7
+flat-timing      no sign-off outputs (the run of section 1)        FLAT TIMING FAIL: missing input
+figures-check    placed bank with every cell swapped to SLVT       SLVT share 65.6% over 32%, FIGURES FAIL
+===============  ================================================  ==========================================================
+
+7 Not checked
+=============
+
+The flat timing and the clock figures wait for routed databases and the
+sign-off runs' SPEF. The 36-chain scan run passes only on a renamed copy of
+the netlist until the scan enable buffers are renamed in the flow.
