@@ -22,29 +22,31 @@ The runs are listed below.
 Run                  Commit      Stage    WNS (ps)   TNS (ps)    Hold (ps)   Overflow    DRC      Area (um2)    Record
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 bank-place-1         8c2636a     place    -38.4      -966.7      +11.0 SS    \-          \-       1,866         hbu_bank-outline.rst
-bank-place-2         (outline)   place    +14.7      0.0         \-          \-          \-       1,869         hbu_bank-outline.rst
+bank-place-2         f332a3f     place    +14.7      0.0         \-          \-          \-       1,869         hbu_bank-outline.rst
 top-place-1          52ccbb1     place    -385.2     -1,197.0    \-          182,586     \-       8,728         hbu_top-place.rst
-bank-grt-1           (working)   grt      +15.3      0.0         +9.9 FF     3,081       \-       2,091         hbu_bank-congestion.rst
-bank-grt-2           (working)   grt      \-         \-          \-          954         \-       \-            hbu_bank-congestion.rst
-bank-grt-3           (working)   grt      +10.4      0.0         +9.9 FF     182         \-       \-            hbu_bank-congestion.rst
-bank-grt-4           (working)   grt      +10.2      0.0         +9.7 FF     217         \-       \-            hbu_bank-congestion.rst
-bank-gp-5            (working)   gp       \-         \-          \-          \-          \-       \-            hbu_bank-congestion.rst
-bank-grt-6           (working)   grt      \-         \-          \-          0           \-       \-            hbu_bank-congestion.rst
-bank-route-7         (working)   route    +0.5       0.0         +10.0 FF    0           12       2,124         hbu_bank-congestion.rst
-top-place-2          (working)   place    -50.6      -853.4      +40.2 id.   \-          \-       8,930         hbu_top-place.rst
-top-grt-3            (working)   grt      -480.8     -747.7      +40.2 id.   32          \-       9,336         hbu_top-congestion.rst
-top-place-4          (working)   place    -473.9     -3,469.0    +40.3 id.   \-          \-       10,000        hbu_top-cts.rst
-top-cts-4            (working)   cts      -422.9     -4,822.2    -4.1 SS     \-          \-       10,684        hbu_top-cts.rst
+bank-grt-1           f332a3f     grt      +15.3      0.0         +9.9 FF     3,081       \-       2,091         hbu_bank-congestion.rst
+bank-grt-2           f332a3f     grt      \-         \-          \-          954         \-       \-            hbu_bank-congestion.rst
+bank-grt-3           f332a3f     grt      +10.4      0.0         +9.9 FF     182         \-       \-            hbu_bank-congestion.rst
+bank-grt-4           f332a3f     grt      +10.2      0.0         +9.7 FF     217         \-       \-            hbu_bank-congestion.rst
+bank-gp-5            f332a3f     gp       \-         \-          \-          \-          \-       \-            hbu_bank-congestion.rst
+bank-grt-6           f332a3f     grt      \-         \-          \-          0           \-       \-            hbu_bank-congestion.rst
+bank-route-7         f332a3f     route    +0.5       0.0         +10.0 FF    0           12       2,124         hbu_bank-congestion.rst
+top-place-2          9fcc375     place    -50.6      -853.4      +40.2 id.   \-          \-       8,930         hbu_top-place.rst
+top-grt-3            9fcc375     grt      -480.8     -747.7      +40.2 id.   32          \-       9,336         hbu_top-congestion.rst
+top-place-4          9fcc375     place    -473.9     -3,469.0    +40.3 id.   \-          \-       10,000        hbu_top-cts.rst
+top-cts-4            9fcc375     cts      -422.9     -4,822.2    -4.1 SS     \-          \-       10,684        hbu_top-cts.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 2 Bench runs
 ============
 
 The sign-off bench runs on RTL are listed below, with the figures that the
-workload runs print.
+workload runs print. Run bench-rtl-2 also gave the mutant result of the
+record bench-mutants.rst (45 of 50 caught, two known survivors).
 
 ===================  ==========  ============================  ==============================
 Run                  Commit      image atomics per kcycle      uniform atomics per kcycle
 ===================  ==========  ============================  ==============================
 bench-rtl-1          52ccbb1     4,000                         2,021
+bench-rtl-2          5e2fe84     4,000                         2,021
 ===================  ==========  ============================  ==============================
