@@ -31,7 +31,7 @@ bank-grt-4           f332a3f     grt      +10.2      0.0         +9.7 FF     217
 bank-gp-5            f332a3f     gp       \-         \-          \-          \-          \-       \-            hbu_bank-congestion.rst
 bank-grt-6           f332a3f     grt      \-         \-          \-          0           \-       \-            hbu_bank-congestion.rst
 bank-route-7         f332a3f     route    +0.5       0.0         +10.0 FF    0           12       2,124         hbu_bank-congestion.rst
-top-place-2          9fcc375     place    -50.6      -853.4      +40.2 id.   \-          \-       8,930         hbu_top-place.rst
+top-place-2          9fcc375     place    -50.6      -853.4      +40.2 id.   3,762       \-       8,930         hbu_top-place.rst
 top-grt-3            9fcc375     grt      -480.8     -747.7      +40.2 id.   32          \-       9,336         hbu_top-congestion.rst
 top-place-4          9fcc375     place    -473.9     -3,469.0    +40.3 id.   \-          \-       10,000        hbu_top-cts.rst
 top-cts-4            9fcc375     cts      -422.9     -4,822.2    -4.1 SS     \-          \-       10,684        hbu_top-cts.rst

@@ -64,13 +64,16 @@ Figure                       Before           After
 ===========================  ===============  ===============
 die (um)                     830.088 x 189.0  830.088 x 204.12
 spine (rows)                 56               112
-total overflow               (see below)      32
-M2 / M4 / M6 overflow                         13 / 14 / 5
-M6 usage                                      16.96%
-M7 usage                                      8.09%
+total overflow               3,762            32
+M2 / M4 / M6 overflow        249 / 384 / 3061 13 / 14 / 5
+M6 usage                     33.76%           16.96%
+M7 usage                     18.87%           8.09%
 ===========================  ===============  ===============
 
-The tool's own lines after the fix:
+The before run is the placement of the place record, at the current bank
+outline. The first top's figure of 182,586 came from only two congestion
+iterations on the earlier, taller outline. The tool's own lines after the
+fix:
 
 ::
 
