@@ -541,10 +541,15 @@ the clock tree are placed, which is nearer the 200,000 of the requirements.
 
 With the synthesized bank the planned outline of section 3.2 placed at 47.8%
 utilization. The outline was derived again from the placed cell area, at the
-same width and 302 rows: 189.972 x 81.540 um, placed at 52.9%. The die,
-which the top's flow derives from the bank outline, is 830.088 x 189.000 um,
-a ratio of 4.39. The tables of sections 3.2 and 3.3 keep the planned
-derivation, and the flow settings hold the outlines in use.
+same width and 302 rows: 189.972 x 81.540 um, placed at 52.9%. The first
+global route of the top overflowed along the spine, where about 850 wires
+(two lanes of 264 bits, 256 readback bits, bank control and scan) run on each
+side of the centre column against about 400 usable M4 and M6 tracks, so the
+spine is 112 rows (30.24 um) high. The die, which the top's flow derives
+from the bank outline and the spine, is 830.088 x 204.120 um, a ratio of
+4.07. The tables of sections 3.2 to 3.4 keep the planned derivation, the
+flow settings hold the outlines in use, and the run records give the
+derivations (runs/hbu_bank-outline.rst, runs/hbu_top-congestion.rst).
 
 8 Model checking
 ================
