@@ -548,8 +548,8 @@ side of the centre column against about 400 usable M4 and M6 tracks, so the
 spine is 112 rows (30.24 um) high. The die, which the top's flow derives
 from the bank outline and the spine, is 830.088 x 204.120 um, a ratio of
 4.07. The tables of sections 3.2 to 3.4 keep the planned derivation, the
-flow settings hold the outlines in use, and the run records give the
-derivations (runs/hbu_bank-outline.rst, runs/hbu_top-congestion.rst).
+flow settings hold the outlines in use, and the run records of the bank
+outline and of the top's spine congestion give the derivations.
 
 8 Model checking
 ================
