@@ -59,7 +59,8 @@ where the scan enable tree is built. To see past
 this fault, the instances were renamed in a copy of the place-stage netlist
 under ``build/own_checks/scan/diag`` and simulated by hand. All 36 chains
 then flushed in 2,099 shift cycles, including chain 0 through its lockup
-latch. The same run on the tree-stage netlist is recorded in section 7.
+latch. The same hand run on the tree-stage netlists (bank after global
+routing, top after the clock tree) also flushed all 36 chains.
 
 3 Clock insertion and skew
 ==========================
@@ -144,7 +145,8 @@ scan-check       placed bank with chain 1's first flop SE tied     chain 1: 129 
                  low and chain 2's first SI on its own QN          615 flops on no chain, SCAN CHECK FAIL
 clock-check      empty bank SPEF                                   Error 1670 syntax error, CLOCK CHECK FAIL
 clock-check      missing top database                              CLOCK CHECK FAIL: no database
-flat-timing      bank netlist reduced to its ports                 see section 7
+flat-timing      bank netlist reduced to its ports                 FLAT FAIL in all four sessions: 0 of 8 bank instances
+                                                                   linked, FLAT TIMING FAIL
 flat-timing      no sign-off outputs (the run of section 1)        FLAT TIMING FAIL: missing input
 figures-check    placed bank with every cell swapped to SLVT       SLVT share 65.6% over 32%, FIGURES FAIL
 ===============  ================================================  ==========================================================
