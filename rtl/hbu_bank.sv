@@ -136,7 +136,7 @@ module hbu_bank (
   );
 
   // Counter array
-  // Macro k holds counters 8k to 8k+7 of every line.
+  // Macro k holds counters k, k+4, ..., k+28 of every line.
   for (genvar k = 0; k < 4; k++) begin : g_macro
     hbu_sram_64x256 u_sram (
       .clk   (core_clk),

@@ -51,6 +51,16 @@ module hbu_bank_rmw (
     end
   end
 
+  // Counter order
+  // Macro k holds counters k, k+4, ..., k+28, so each readback position
+  // takes its four beats from one macro and its select stays in that
+  // macro's channel.
+  logic [1023:0] count_line;
+
+  for (genvar c = 0; c < 32; c++) begin : g_order
+    assign count_line[32*c +: 32] = read_line[256*(c%4) + 32*(c/4) +: 32];
+  end
+
   // Saturating adders
   // The upper 24 bits are incremented in parallel with the low byte sum and
   // selected by its carry, which keeps the carry chain to eight bits.
@@ -61,7 +71,7 @@ module hbu_bank_rmw (
     logic        high_full;
     logic [31:0] sum;
 
-    assign count     = read_line[32*c +: 32];
+    assign count     = count_line[32*c +: 32];
     assign low_sum   = {1'b0, count[7:0]} + {1'b0, delta[8*c +: 8]};
     assign high_next = count[31:8] + 24'd1;
     assign high_full = &count[31:8];
@@ -71,7 +81,7 @@ module hbu_bank_rmw (
                : high_full   ? '1
                : {high_next, low_sum[7:0]};
 
-    assign sram_wdata[32*c +: 32] = sum;
+    assign sram_wdata[256*(c%4) + 32*(c/4) +: 32] = sum;
   end
 
   // Beat sequence
@@ -106,7 +116,7 @@ module hbu_bank_rmw (
   logic [255:0] beat_next;
 
   assign beat_load = (rmw_read | beat_run) & ~rst;
-  assign beat_next = beat_load ? read_line[256*beat_index +: 256] : '0;
+  assign beat_next = beat_load ? count_line[256*beat_index +: 256] : '0;
 
   hbu_icg u_beat_gate (
     .clk     (clk),

@@ -32,17 +32,18 @@ set spans [hbu::strap_spans $hbu::strap]
 # Data pins
 # ----------------------------------------------------------------------------
 # Each counter's two delta bytes lie side by side, bit by bit, because they
-# meet in the lane select. The readback bits of the column follow each
-# counter, so every column carries a quarter of rdb_data.
+# meet in the lane select. Column k carries the readback positions k and
+# k+4, which macro k alone serves, a byte after each counter.
 for {set k 0} {$k < 4} {incr k} {
     set pins {}
     for {set j 0} {$j < 8} {incr j} {
-        set counter [expr {8 * $k + $j}]
+        set counter [expr {4 * $j + $k}]
         for {set bit 0} {$bit < 8} {incr bit} {
             set index [expr {8 * $counter + $bit}]
             lappend pins "dsp0_delta\[$index\]" "dsp1_delta\[$index\]"
         }
-        lappend pins {*}[hbu::bus rdb_data [expr {64 * $k + 8 * $j}] [expr {64 * $k + 8 * $j + 7}]]
+        set first [expr {32 * ($k + 4 * ($j / 4)) + 8 * ($j % 4)}]
+        lappend pins {*}[hbu::bus rdb_data $first [expr {$first + 7}]]
     }
     lassign [lindex $columns $k] left right
     set tracks [hbu::free_tracks $hbu::pin_layer $left $right $spans $hbu::strap_clearance]

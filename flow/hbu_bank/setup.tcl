@@ -3,7 +3,7 @@
 # ============================================================================
 
 namespace eval hbu {
-    # Macro row along the north edge, macro k holding counters 8k to 8k+7.
+    # Macro row along the north edge, macro k holding counters k, k+4, ...
     # The plain channel is narrower than the two keep-outs, so it holds no
     # rows, and the facing channels take the width for their wires.
     variable macro_master  fakeram7_64x256
