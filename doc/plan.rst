@@ -182,6 +182,14 @@ cycles. The oldest waiting entry waits at most four cycles before it issues
 (section 8). Every operation takes the lock, including READ, whose
 write slot is left unused.
 
+A line's 32 counters are spread over the four macros, counter c in macro c mod
+4. Readback beat b sends counters 8b to 8b+7, so the counter at position p of
+every beat comes from macro p mod 4. The beat select of each readback bit then
+takes its four inputs from one macro and sits in that macro's channel, and 128
+read bits leave each channel's mouth instead of 512. Counters 8k to 8k+7 in
+macro k (the first layout) left the channel mouths too crowded for detailed
+routing (run record "hbu_bank: congestion", section 4).
+
 ``bank_idle`` is registered from the queue, the beat sequence, the clear
 sequencer and the transfer at the bank's inputs. Including the input transfer
 keeps the flag from showing idle while a transfer is being captured.

@@ -88,3 +88,15 @@ $(BANK_VIEWS)/hbu_bank_%.lib: $(BANK_SNAPSHOT) flow/hbu_top/bank_views.tcl flow/
 
 $(BANK_VIEWS)/hbu_bank.lef: $(BANK_VIEWS)/hbu_bank_SS.lib
 	test -s $@
+
+# ============================================================================
+# Supply feed points
+# ============================================================================
+# The list is committed beside the configuration, and sign-off compares it
+# with the one built from the final grid.
+.PHONY: top-feed-points
+top-feed-points: build/hbu_top/feed_points.toml
+	cp $< signoff/hbu_top.power.toml
+
+build/hbu_top/feed_points.toml: build/hbu_top/final.odb flow/hbu_top/feed_points.tcl
+	FEED_DB=$< FEED_OUT=$@ $(OPENROAD) -no_init -exit flow/hbu_top/feed_points.tcl

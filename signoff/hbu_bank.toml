@@ -51,5 +51,7 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
 
+# Each SRAM is counted at 3 mW, its figure at full rate
 [power]
 mode = "func"
+macro_mw.fakeram7_64x256 = 3.0

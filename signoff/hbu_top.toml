@@ -1,4 +1,4 @@
-include = "signoff/hbu_top.limits.toml"
+include = ["signoff/hbu_top.limits.toml", "signoff/hbu_top.power.toml"]
 design  = "designs/hbu_top.json"
 
 # ============================================================================
@@ -46,5 +46,11 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "chain 0 hands over from the ctl_clk flops to the core_clk flops through a lockup latch, open while ctl_clk is low"
 
+# Feed points of the slice's bumps, generated from the grid by
+# make top-feed-points, and compared with the built list at every run
 [power]
 mode = "func"
+
+[[rebuilt]]
+committed = "signoff/hbu_top.power.toml"
+built     = "build/hbu_top/feed_points.toml"
