@@ -188,7 +188,7 @@ every beat comes from macro p mod 4. The beat select of each readback bit then
 takes its four inputs from one macro and sits in that macro's channel, and 128
 read bits leave each channel's mouth instead of 512. Counters 8k to 8k+7 in
 macro k (the first layout) left the channel mouths too crowded for detailed
-routing (run record "hbu_bank: congestion", section 4).
+routing (run record "hbu_bank: global routing through the channel mouths", section 4).
 
 ``bank_idle`` is registered from the queue, the beat sequence, the clear
 sequencer and the transfer at the bank's inputs. Including the input transfer
