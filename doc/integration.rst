@@ -9,7 +9,7 @@ HBU histogram atomic unit: integration notes
 1 Unit
 ======
 
-The HBU is one hard block per L2 slice, 829.93 x 206.28 um, placed between the
+The HBU is one hard block per L2 slice, 830.088 x 204.120 um, placed between the
 slice's data arrays on its north edge and the request crossbar on its south
 edge. It holds eight hbu_bank partitions with 32 fakeram7_64x256 macros and
 about 204,000 cells (planned). Signals route on M1 to M7. M8 and M9 carry only
@@ -103,7 +103,7 @@ abstract is part of the hand-off, as listed below.
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-outline                189.97 x 90.18 um (3,518 sites x 334 rows)
+outline                189.972 x 81.540 um (3,518 sites x 302 rows)
 signal pins            802, all on the spine edge, on M5
 routing                M1 to M5, obstructed in the LEF
 supply pins            M5 straps, VDD and VSS
@@ -117,9 +117,10 @@ IR share               1.0%
 7 Hand-off views
 ================
 
-The Makefile builds the views below for the unit and for the bank. Timing
-figures rest on the kit's abstract fakeram7_64x256 Liberty model and are
-estimates where an SRAM path is involved.
+``make handoff`` builds the views below for the unit in build/handoff, and
+``make bank-views`` those of the bank. Timing figures rest on the kit's
+abstract fakeram7_64x256 Liberty model and are estimates where an SRAM path
+is involved.
 
 =========  ==============================================================
 View       Content
