@@ -330,9 +330,20 @@ module hbu_ingress (
       write_beat[k]   = beat_accept & write_slot[k];
       write_marker[k] = rb_accept & (beat_accept ? write_next[k] : write_slot[k]);
     end
-    writes      = 2'(beat_accept) + 2'(rb_accept);
-    beat_room   = (occupancy + 3'(writes)) <= 3'd2;
-    marker_room = (occupancy + 3'(writes)) <= 3'd3;
+    writes = 2'(beat_accept) + 2'(rb_accept);
+
+    // Room after this cycle's writes, compared for each number of writes
+    // from the occupancy flop alone, so that the handshakes, which arrive
+    // late in the ingress budget, only select a result.
+    beat_room   = occupancy <= 3'd2;
+    marker_room = occupancy <= 3'd3;
+    if (beat_accept && rb_accept) begin
+      beat_room   = occupancy == 3'd0;
+      marker_room = occupancy <= 3'd1;
+    end else if (beat_accept || rb_accept) begin
+      beat_room   = occupancy <= 3'd1;
+      marker_room = occupancy <= 3'd2;
+    end
 
     // Oldest item, bypassing the ring when it is empty
     // Bins and increments are selected by flops only, so the ingress pins

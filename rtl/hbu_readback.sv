@@ -10,6 +10,7 @@ module hbu_readback #(
   input  logic                     scan_en,
   input  logic                     rb_accept,
   output logic                     rb_busy,
+  output logic                     rb_outstanding,
   input  logic [NUM_BANKS-1:0]     rdb_valid,
   input  logic [256*NUM_BANKS-1:0] rdb_data,
   output logic                     rb_valid,
@@ -36,7 +37,9 @@ module hbu_readback #(
   // Beat bookkeeping
   logic [1:0] arrive_index;
   logic [3:0] filled;
+  logic [3:0] filled_arrived;
   logic [3:0] filled_next;
+  logic [1:0] beat_after;
   logic [1:0] beat_next;
   logic       take;
   logic       last_take;
@@ -46,16 +49,21 @@ module hbu_readback #(
   assign last_take = take & (rb_beat == 2'd3);
 
   // Busy drops in the cycle the last beat is taken, so that the registered
-  // request ready in the ingress rises in the next cycle.
-  assign rb_busy = busy_q & ~last_take;
+  // request ready in the ingress rises in the next cycle. The status copy
+  // comes straight from the flop, because the AXI slave samples it at the
+  // west end and rb_ready arrives late in its budget.
+  assign rb_busy        = busy_q & ~last_take;
+  assign rb_outstanding = busy_q;
 
-  assign beat_next = take ? rb_beat + 2'd1 : rb_beat;
+  assign beat_after = rb_beat + 2'd1;
+  assign beat_next  = take ? beat_after : rb_beat;
 
   always_comb begin
-    filled_next = filled;
+    filled_arrived = filled;
     if (beat_in) begin
-      filled_next[arrive_index] = 1'b1;
+      filled_arrived[arrive_index] = 1'b1;
     end
+    filled_next = filled_arrived;
     if (take) begin
       filled_next[rb_beat] = 1'b0;
     end
@@ -110,15 +118,30 @@ module hbu_readback #(
   // Response register
   // The beat leaves from a register, so the readback output budget holds
   // no multiplexer. A beat arriving in the cycle it is due bypasses its slot.
-  logic [255:0] data_next;
+  // The next word is formed for both outcomes of the handshake, the beat
+  // held and the beat after it, so that rb_ready, which arrives late in its
+  // input budget, only picks one of two words.
+  logic [255:0] held_data;
+  logic [255:0] after_data;
 
   always_comb begin
-    data_next = '0;
-    if (filled_next[beat_next]) begin
-      if (beat_in && arrive_index == beat_next) begin
-        data_next = beat_data;
+    held_data = '0;
+    if (filled_arrived[rb_beat]) begin
+      if (beat_in && arrive_index == rb_beat) begin
+        held_data = beat_data;
       end else begin
-        data_next = slot_data[beat_next];
+        held_data = slot_data[rb_beat];
+      end
+    end
+  end
+
+  always_comb begin
+    after_data = '0;
+    if (filled_arrived[beat_after]) begin
+      if (beat_in && arrive_index == beat_after) begin
+        after_data = beat_data;
+      end else begin
+        after_data = slot_data[beat_after];
       end
     end
   end
@@ -126,8 +149,10 @@ module hbu_readback #(
   always_ff @(posedge clk) begin
     if (rst) begin
       rb_data <= '0;
+    end else if (take) begin
+      rb_data <= after_data;
     end else begin
-      rb_data <= data_next;
+      rb_data <= held_data;
     end
   end
 

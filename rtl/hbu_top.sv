@@ -86,6 +86,7 @@ module hbu_top (
   logic        flush_busy;
   logic        status_idle;
   logic        rb_busy;
+  logic        rb_outstanding;
   logic [31:0] count_atomics;
   logic [31:0] count_beats;
   logic [31:0] count_stalls;
@@ -121,7 +122,7 @@ module hbu_top (
     .clear_busy     (clear_busy),
     .flush_busy     (flush_busy),
     .idle           (status_idle),
-    .rb_busy        (rb_busy),
+    .rb_busy        (rb_outstanding),
     .count_atomics  (count_atomics),
     .count_beats    (count_beats),
     .count_stalls   (count_stalls),
@@ -295,18 +296,19 @@ module hbu_top (
   );
 
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) u_readback (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .scan_en   (scan_en),
-    .rb_accept (rb_accept),
-    .rb_busy   (rb_busy),
-    .rdb_valid (rdb_valid),
-    .rdb_data  (rdb_data),
-    .rb_valid  (rb_valid),
-    .rb_data   (rb_data),
-    .rb_beat   (rb_beat),
-    .rb_ready  (rb_ready),
-    .evt_read  (evt_read)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .rb_accept      (rb_accept),
+    .rb_busy        (rb_busy),
+    .rb_outstanding (rb_outstanding),
+    .rdb_valid      (rdb_valid),
+    .rdb_data       (rdb_data),
+    .rb_valid       (rb_valid),
+    .rb_data        (rb_data),
+    .rb_beat        (rb_beat),
+    .rb_ready       (rb_ready),
+    .evt_read       (evt_read)
   );
 
   // ==========================================================================

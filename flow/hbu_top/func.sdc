@@ -93,10 +93,29 @@ set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 500 $scan_outputs
 set_output_delay {*}$core_outside -min 0   $scan_outputs
 
-# With scan_en held low no bank ever captures its chain inputs, so the
-# paths from the east-end scan pins into the banks are timed in shift mode
-# only.
-set_false_path -to [get_pins u_bank*/scan_in*]
+# Bank chains 4 to 35, by their ports, because a flat read has no bank pins
+set bank_scan_inputs  {}
+set bank_scan_outputs {}
+for {set chain 4} {$chain < 36} {incr chain} {
+    lappend bank_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend bank_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+
+# A bank chain input reaches only the SI pin of the bank's first scan flop,
+# whose SE is the bank's scan_en, held low above. With SE low the flop's
+# next state is D alone (its Liberty function), so SI is never captured in
+# this mode and the path is timed in shift mode only. Proof: structural,
+# scan_stitch.tcl stops the flow if such a port reaches anything but a
+# bank's scan_in pin.
+set_false_path -from $bank_scan_inputs
+
+# A bank chain output carries no functional information in this mode
+# (interface specification, section 2.1) and is sampled in shift mode
+# only, where it is timed. Its last flop sits inside the bank up
+# to 800 um from the east-end pins, beyond any 500 ps budget. Proof:
+# structural, scan_stitch.tcl stops the flow if such a port is driven by
+# anything but a bank's scan_out pin.
+set_false_path -to $bank_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Resets

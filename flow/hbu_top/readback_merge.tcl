@@ -25,7 +25,8 @@ set row_height 0.27
 # ----------------------------------------------------------------------------
 # The gates between the eight bank outputs of one bit and the net that loads
 # the beat buffer, with the placer's buffers on the way. Every gate must be
-# an OR or a buffer whose output has one load in the tree, or the run stops.
+# an OR or a buffer whose output has one load in the tree, and the net
+# where the walk ends must feed no OR, or the run stops.
 proc merge_cone {leaves} {
     set gates {}
     set root ""
@@ -50,8 +51,9 @@ proc merge_cone {leaves} {
             }
             continue
         }
-        set kinds [lsort -unique [lmap entry $in_tree { lindex $entry 0 }]]
-        if {[llength $kinds] && ($kinds ne "BUF" || [llength $in_tree] != [llength $loads])} {
+        # The root may carry the placer's buffers among its loads, but no OR
+        set kinds [lmap entry $in_tree { lindex $entry 0 }]
+        if {[lsearch -glob $kinds OR*] >= 0} {
             return {}
         }
         if {$root ne "" && $root ne $net} {
