@@ -79,10 +79,11 @@ build/$(1)/place.odb: build/$(1)/gp.odb
 endef
 
 bank_late_scripts := flow/hbu_bank/clock.tcl flow/hbu_bank/cts.tcl \
-	flow/hbu_bank/route.tcl flow/hbu_bank/views.tcl
+	flow/hbu_bank/eco.tcl flow/hbu_bank/views.tcl
 
 top_late_scripts := flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl \
-	flow/hbu_top/route.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl
+	flow/hbu_top/route.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl \
+	flow/hbu_top/views.tcl flow/hbu_top/feed_points.tcl
 
 $(eval $(call level_rules,hbu_bank,bank,$(bank_rtl),$(bank_late_scripts)))
 $(eval $(call level_rules,hbu_top,top,$(rtl_files),$(top_late_scripts)))
@@ -95,19 +96,20 @@ $(eval $(call level_rules,hbu_top,top,$(rtl_files),$(top_late_scripts)))
 bank_results := $(call results,hbu_bank)
 bank_orfs    := $(call orfs,hbu_bank)
 
-.PHONY: bank-cts bank-grt bank-route bank-final bank-views bank-flow
+.PHONY: bank-cts bank-grt bank-route bank-eco bank-final bank-views bank-flow
 
 bank-cts:   build/hbu_bank/cts.odb
 bank-grt:   build/hbu_bank/grt.odb
 bank-route: build/hbu_bank/route.odb
+bank-eco:   build/hbu_bank/eco.odb
 bank-final: build/hbu_bank/final.gds
 bank-flow:  bank-final bank-views
 
 build/hbu_bank/cts.stamp: FORCE
 	@$(call stamp,flow/hbu_bank/clock.tcl flow/hbu_bank/cts.tcl)
 
-build/hbu_bank/route.stamp: FORCE
-	@$(call stamp,flow/hbu_bank/route.tcl)
+build/hbu_bank/eco.stamp: FORCE
+	@$(call stamp,flow/hbu_bank/eco.tcl)
 
 build/hbu_bank/cts.odb: build/hbu_bank/place.odb build/hbu_bank/cts.stamp
 	cp build/hbu_bank/place.odb $(bank_results)/3_place.odb
@@ -116,7 +118,7 @@ build/hbu_bank/cts.odb: build/hbu_bank/place.odb build/hbu_bank/cts.stamp
 	cp $(bank_results)/4_cts.odb $@
 	cp $(bank_results)/4_cts.sdc build/hbu_bank/cts.sdc
 
-build/hbu_bank/grt.odb: build/hbu_bank/cts.odb build/hbu_bank/route.stamp
+build/hbu_bank/grt.odb: build/hbu_bank/cts.odb
 	cp build/hbu_bank/cts.odb $(bank_results)/4_cts.odb
 	cp build/hbu_bank/cts.sdc $(bank_results)/4_cts.sdc
 	$(bank_orfs) do-5_1_grt
@@ -130,8 +132,15 @@ build/hbu_bank/route.odb: build/hbu_bank/grt.odb
 	cp $(bank_results)/5_route.odb $@
 	cp $(bank_results)/5_route.sdc build/hbu_bank/route.sdc
 
-build/hbu_bank/final.odb: build/hbu_bank/route.odb
+# Hold margin repair on the routed bank, which routes it again
+build/hbu_bank/eco.odb: build/hbu_bank/route.odb build/hbu_bank/eco.stamp
 	cp build/hbu_bank/route.odb $(bank_results)/5_route.odb
+	rm -f $@
+	ECO_DB=$@ $(bank_orfs) RUN_SCRIPT=flow/hbu_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $@
+
+build/hbu_bank/final.odb: build/hbu_bank/eco.odb
+	cp build/hbu_bank/eco.odb $(bank_results)/5_route.odb
 	cp build/hbu_bank/route.sdc $(bank_results)/5_route.sdc
 	$(bank_orfs) do-finish do-gds
 	cp $(bank_results)/6_final.odb $@
@@ -151,12 +160,16 @@ bank-views: $(foreach corner,SS TT FF,$(bank_views)/hbu_bank_$(corner).lib) \
 	$(bank_views)/hbu_bank.lef $(bank_views)/hbu_bank.spef $(bank_views)/hbu_bank.v
 
 $(bank_views)/hbu_bank_%.lib: build/hbu_bank/final.odb flow/hbu_bank/views.tcl flow/hbu_bank/func.sdc
+	rm -f $@
 	VIEW_CORNER=$* VIEW_DIR=$(bank_views) \
 	$(bank_orfs) RUN_SCRIPT=flow/hbu_bank/views.tcl RUN_LOG_NAME_STEM=views_$* run
 	test -s $@
 
 $(bank_views)/hbu_bank.lef $(bank_views)/hbu_bank.spef: $(bank_views)/hbu_bank_SS.lib
 	test -s $@
+
+# The SS session extracts the SPEF that the other corners read.
+$(bank_views)/hbu_bank_TT.lib $(bank_views)/hbu_bank_FF.lib: $(bank_views)/hbu_bank.spef
 
 $(bank_views)/hbu_bank.v: build/hbu_bank/final.odb
 	mkdir -p $(@D)

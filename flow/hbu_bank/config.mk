@@ -95,6 +95,5 @@ export HOLD_SLACK_MARGIN  = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL         = flow/hbu_bank/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

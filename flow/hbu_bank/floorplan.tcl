@@ -31,6 +31,29 @@ foreach inst $macros {
 }
 
 # ----------------------------------------------------------------------------
+# Pin edges
+# ----------------------------------------------------------------------------
+# The macro pins are 36 nm stubs on every M4 track of the pin edge. A via
+# from M5 onto one puts its M4 enclosure past the stub into the macro's own
+# obstruction and supply stripes, which the detailed router then fails to
+# clear. M5 is blocked along the inside of each pin edge, so every pin is
+# reached on M4 from its channel.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set depth [hbu::dbu $hbu::pin_edge_m5]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        set x1 [$box xMin]
+        set x2 [expr {$x1 + $depth}]
+    } else {
+        set x2 [$box xMax]
+        set x1 [expr {$x2 - $depth}]
+    }
+    odb::dbObstruction_create [hbu::block] $m5 $x1 [$box yMin] $x2 [$box yMax]
+}
+
+# ----------------------------------------------------------------------------
 # Channel mouths
 # ----------------------------------------------------------------------------
 # Every wire between a read-modify-write channel and the queue rows passes

@@ -14,6 +14,43 @@ set buffer_cell BUFx4_ASAP7_75t_L
 lassign [hbu::macro_row] origins row_y
 lassign [hbu::master_size $hbu::macro_master] macro_width
 
+# Placer buffers on the control nets
+# Timing-driven global placement may already have buffered these nets, and
+# its trees need not split the loads by pair. Its buffers between the
+# control logic and the macro pins are removed first, so each control pin
+# of the four macros is on one net again.
+proc hbu::macro_net_buffers {iterm} {
+    set found {}
+    while 1 {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $found
+        }
+        lappend found [$driver getName]
+        set iterm [$driver findITerm A]
+    }
+}
+
+set placer_buffers {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_name [[$iterm getMTerm] getName]
+        if {[string match wd_in* $pin_name] || $pin_name eq "clk"} continue
+        lappend placer_buffers {*}[hbu::macro_net_buffers $iterm]
+    }
+}
+set placer_buffers [lsort -unique $placer_buffers]
+if {[llength $placer_buffers]} {
+    remove_buffers {*}[get_cells $placer_buffers]
+}
+utl::info FLW 945 "[llength $placer_buffers] placer buffers removed from the SRAM control nets"
+
 set count 0
 foreach pair {{0 1} {2 3}} channel {0 1} {
     lassign $pair left right

@@ -13,6 +13,7 @@ namespace eval hbu {
     variable macro_y_grid  0.048
     variable macro_halo    {2.0 1.0}
     variable mouth_depth   4.0
+    variable pin_edge_m5   0.3
 
     # Supply straps, which are also the supply pins
     variable strap [dict create layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35]
