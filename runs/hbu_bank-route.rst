@@ -186,3 +186,21 @@ nothing tunes the tree after routing. The sign-off clock checks pass.
 The bank part of the scan check shifted all four chains of 615 flops
 through the final netlist of bank-route-11. The flat clock check and the
 flat timing need the top's final database and were not run.
+
+6 Recorded sign-off run
+=======================
+
+The run ``signoff run signoff/hbu_bank.toml --record`` on the same final
+database (run bank-signoff-12, commit 0e47864) wrote the main figures to
+runs/signoff.csv and passed. Its last lines:
+
+::
+
+    PASS  slack        36 of 36 items passed, 42 s
+    PASS  routing      6 of 6 items passed, 174 s
+    PASS  ir           2 of 2 items passed, 338 s
+    PASS  gatesim      24 of 24 items passed, 338 s
+    PASS  drc          3 of 3 items passed, 355 s
+    PASS  mutants      2 of 2 items passed, 358 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hbu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
