@@ -559,6 +559,27 @@ from the bank outline and the spine, is 830.088 x 204.120 um, a ratio of
 flow settings hold the outlines in use, and the run records of the bank
 outline and of the top's spine congestion give the derivations.
 
+7.1 Frozen outlines
+-------------------
+
+The outlines below are fixed from the RTL freeze on. The RTL is frozen at
+commit b33d2f8, the last RTL change (the readback status and response
+register and the ingress room checks, run record "hbu_top: placement on the
+current RTL, chains at the east end"). A later RTL change needs a reason
+from a report, a review or a failing test.
+
+==========================  =====================  ==================  ============
+Level                       Width x height (um)    Sites x rows        Area (um2)
+==========================  =====================  ==================  ============
+hbu_bank                    189.972 x 81.540       3,518 x 302         15,490.3
+hbu_top (die)               830.088 x 204.120      15,372 x 756        169,437.6
+==========================  =====================  ==================  ============
+
+Inside the bank, M5 is blocked over the inner 0.3 um of each macro's pin
+edge, so every SRAM pin is reached on M4 from its channel. A via from M5
+onto a 36 nm pin stub reaches into the macro's own supply stripes (run
+record "hbu_bank: detailed routing on the interleaved counters").
+
 8 Model checking
 ================
 
