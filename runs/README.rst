@@ -35,7 +35,23 @@ top-place-2          9fcc375     place    -50.6      -853.4      +40.2 id.   3,7
 top-grt-3            9fcc375     grt      -480.8     -747.7      +40.2 id.   32          \-       9,336         hbu_top-congestion.rst
 top-place-4          9fcc375     place    -473.9     -3,469.0    +40.3 id.   \-          \-       10,000        hbu_top-cts.rst
 top-cts-4            9fcc375     cts      -422.9     -4,822.2    -4.1 SS     \-          \-       10,684        hbu_top-cts.rst
+bank-grt-8           9716651+    grt      -10.2      -10.2       +10.0 FF    0           \-       2,113         hbu_bank-route.rst
+bank-route-9         9716651+    route    +13.7      0.0         +0.6 FF     0           0        2,070         hbu_bank-route.rst
+bank-route-10        9716651+    route    \-         \-          +8.2 FF     0           0        \-            hbu_bank-route.rst
+bank-route-11        0e47864     final    +14.5      0.0         +7.7 FF     0           0        2,075         hbu_bank-route.rst
+top-place-5          9716651+    place    -6.8       -25.6       +40.0 id.   \-          \-       10,180        hbu_top-place2.rst
+top-place-6          b33d2f8     place    +4.2       0.0         +40.1 id.   7           \-       10,441        hbu_top-place2.rst
+top-place-7          0e47864     place    +3.4       0.0         \-          \-          \-       10,355        hbu_top-place2.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
+
+A commit marked + ran with the flow changes that the record describes, not
+yet committed then, and each later commit holds them. The setup figure of
+bank-grt-8 is ``scan_en`` into a queue clock gate, which the functional
+sign-off holds at 0; the worst functional path had +3.6 ps.
+
+Run top-place-6 is the top on the bank views of the old counter order, and
+top-place-7 the same netlist and scripts on the views of bank-route-11. The
+overflow of top-place-6 is from a global route before the clock tree.
 
 2 Bench runs
 ============
@@ -49,4 +65,6 @@ Run                  Commit      image atomics per kcycle      uniform atomics p
 ===================  ==========  ============================  ==============================
 bench-rtl-1          52ccbb1     4,000                         2,021
 bench-rtl-2          5e2fe84     4,000                         2,021
+bench-rtl-3          b33d2f8     4,000                         2,021
+bank-signoff-12      0e47864     4,000                         2,021
 ===================  ==========  ============================  ==============================
