@@ -12,6 +12,11 @@ BANK_VIEWS := build/top_flow/bank_views
 build/hbu_top/%: NUM_CORES := $(TOP_CORES)
 top-%: NUM_CORES := $(TOP_CORES)
 
+# Detailed routing is most of the top's run time, so it gets more threads,
+# again at a fixed count.
+TOP_ROUTE_CORES := 10
+build/hbu_top/route.odb: NUM_CORES := $(TOP_ROUTE_CORES)
+
 # Synthesis reads the bank's Liberty for its ports only, so a newer view
 # does not call for a new netlist.
 build/hbu_top/synth.v: | $(BANK_VIEWS)/hbu_bank_SS.lib
@@ -24,10 +29,12 @@ build/hbu_top/floorplan.odb: $(BANK_VIEWS)/hbu_bank.lef $(BANK_VIEWS)/hbu_bank_S
 top_results = $(call results,hbu_top)
 top_orfs    = $(call orfs,hbu_top)
 
-.PHONY: top-cts top-grt
+.PHONY: top-cts top-grt top-route top-final
 
-top-cts: build/hbu_top/cts.odb
-top-grt: build/hbu_top/grt.odb
+top-cts:   build/hbu_top/cts.odb
+top-grt:   build/hbu_top/grt.odb
+top-route: build/hbu_top/route.odb
+top-final: build/hbu_top/final.gds
 
 build/hbu_top/cts.stamp: FORCE
 	@$(call stamp,flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl)
@@ -48,34 +55,50 @@ build/hbu_top/grt.odb: build/hbu_top/cts.odb build/hbu_top/grt.stamp
 	$(top_orfs) do-5_1_grt
 	cp $(top_results)/5_1_grt.odb $@
 	cp $(top_results)/5_1_grt.sdc build/hbu_top/grt.sdc
+	cp $(top_results)/route.guide build/hbu_top/grt.guide
+
+# Detailed routing follows the guides that global routing wrote with its
+# database, so both are put back together.
+build/hbu_top/route.odb: build/hbu_top/grt.odb
+	cp build/hbu_top/grt.odb $(top_results)/5_1_grt.odb
+	cp build/hbu_top/grt.sdc $(top_results)/5_1_grt.sdc
+	cp build/hbu_top/grt.guide $(top_results)/route.guide
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(top_results)/5_route.odb $@
+	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc
+
+build/hbu_top/final.odb: build/hbu_top/route.odb
+	cp build/hbu_top/route.odb $(top_results)/5_route.odb
+	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
+	$(top_orfs) do-finish do-gds
+	cp $(top_results)/6_final.odb $@
+	cp $(top_results)/6_final.v build/hbu_top/final.v
+
+build/hbu_top/final.gds: build/hbu_top/final.odb
+	cp $(top_results)/6_final.gds $@
 
 # ============================================================================
 # Bank views
 # ============================================================================
-# Abstract and timing model of the bank, from a copy of its most advanced
-# database. The copy is taken only by make top-bank-snapshot, so the top
-# never reads the bank's work area while the bank flow writes it, and never
-# rebuilds it.
-bank_databases := $(wildcard build/hbu_bank/final.odb build/hbu_bank/route.odb \
-	build/hbu_bank/cts.odb build/hbu_bank/place.odb build/hbu_bank/floorplan.odb)
-BANK_VIEW_DB  ?= $(or $(shell ls -t $(bank_databases) 2>/dev/null | head -n 1),build/hbu_bank/place.odb)
-BANK_SNAPSHOT := build/top_flow/bank_snapshot/hbu_bank.odb
+# The top is built on the bank's own views, extracted from its final
+# database. BANK_VIEWS_FROM=place gives early views from the placed bank
+# instead, so that the top's netlist and constraints can be checked before
+# the bank is routed.
+BANK_VIEWS_FROM ?= final
 
-.PHONY: top-bank-snapshot top-bank-views
-top-bank-snapshot:
-	mkdir -p $(dir $(BANK_SNAPSHOT))
-	cp $(BANK_VIEW_DB) $(BANK_SNAPSHOT)
-
-# A checkout with no snapshot takes the bank's newest database, which a
-# fresh build folder gets from the bank's placement.
-$(BANK_SNAPSHOT): | $(BANK_VIEW_DB)
-	mkdir -p $(dir $@)
-	cp $(BANK_VIEW_DB) $@
-
+.PHONY: top-bank-views
 top-bank-views: $(BANK_VIEWS)/hbu_bank.lef $(foreach corner,SS TT FF,$(BANK_VIEWS)/hbu_bank_$(corner).lib)
 
-$(BANK_VIEWS)/hbu_bank_%.lib: $(BANK_SNAPSHOT) flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc
-	VIEW_CORNER=$* VIEW_DIR=$(BANK_VIEWS) BANK_DB=$(BANK_SNAPSHOT) \
+ifeq ($(BANK_VIEWS_FROM),final)
+
+$(BANK_VIEWS)/hbu_bank%: $(bank_views)/hbu_bank%
+	mkdir -p $(@D)
+	cp $< $@
+
+else
+
+$(BANK_VIEWS)/hbu_bank_%.lib: build/hbu_bank/place.odb flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc
+	VIEW_CORNER=$* VIEW_DIR=$(BANK_VIEWS) BANK_DB=build/hbu_bank/place.odb \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		FLOW_HOME=$(FLOW_HOME) \
 		DESIGN_CONFIG=flow/hbu_bank/config.mk \
@@ -88,6 +111,8 @@ $(BANK_VIEWS)/hbu_bank_%.lib: $(BANK_SNAPSHOT) flow/hbu_top/bank_views.tcl flow/
 
 $(BANK_VIEWS)/hbu_bank.lef: $(BANK_VIEWS)/hbu_bank_SS.lib
 	test -s $@
+
+endif
 
 # ============================================================================
 # Supply feed points

@@ -1,11 +1,13 @@
 # ============================================================================
-# clock.tcl  Top clock trunk, H-tree and leaf groups
+# clock.tcl  Top clock trunk, H-tree, gate copies and leaf groups
 # ============================================================================
 # Sourced in the clock tree stage after placement. The trunk runs from the
 # clock pin up the centre column to the spine centre, the H-tree splits on
 # M6 and M7 to the quarter points and on to the four pair columns, and each
 # pair tap lies midway between the clock ports of its north and south bank.
-# The tree builder then only adds the leaf trees below the tree's nodes.
+# A second branch runs west along the south edge from the root to the AXI
+# logic and the ctl_clk gate. The tree builder then only adds the leaf trees
+# below the nodes.
 
 source flow/lib/setup.tcl
 
@@ -13,6 +15,12 @@ namespace eval hbu {
     variable tree_buffer     BUFx16f_ASAP7_75t_L
     variable leaf_buffer     BUFx8_ASAP7_75t_L
     variable mirror_limit_um 1.0
+    variable repeater_um     130.0
+    variable gate_sinks      24
+    variable gate_master     ICGx3_ASAP7_75t_L
+    variable node_nets       {}
+    variable node_points     {}
+    variable leaf_nets       {}
 }
 
 # ----------------------------------------------------------------------------
@@ -76,13 +84,14 @@ proc hbu::check_pair_taps {points} {
     }
 }
 
-
 # ----------------------------------------------------------------------------
-# Trunk and H-tree
+# Trunk, H-tree and south branch
 # ----------------------------------------------------------------------------
 # Nodes as {name parent x y}, parents first. A repeater halves the run from
-# the centre to each quarter point, which is about 217 um long.
-proc hbu::tree_nodes {points} {
+# the centre to each quarter point, which is about 217 um long. The south
+# branch gets a repeater every repeater_um from the root to the ctl_clk
+# gate, so that the control domain is clocked ahead of the banks.
+proc hbu::tree_nodes {points ctl_point} {
     lassign [dict get $points root] root_x root_y
     lassign [dict get $points trunk] centre_x spine_y
     set nodes [list [list root "" $root_x [expr {$root_y + 1.0}]] \
@@ -95,6 +104,16 @@ proc hbu::tree_nodes {points} {
             lassign [lindex [dict get $points taps] $pair] tap_x
             lappend nodes [list tap$pair ${side}_quarter $tap_x $spine_y]
         }
+    }
+
+    lassign $ctl_point ctl_x ctl_y
+    set run [expr {abs($root_x - $ctl_x) + abs($root_y - $ctl_y)}]
+    set count [expr {max(1, int(ceil($run / $hbu::repeater_um)))}]
+    set parent root
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$root_x + ($ctl_x - $root_x) * $step / $count}]
+        lappend nodes [list south$step $parent $x $ctl_y]
+        set parent south$step
     }
     return $nodes
 }
@@ -111,10 +130,217 @@ proc hbu::add_clock_buffer {master name input x y} {
     return $net
 }
 
+proc hbu::nearest_node {node_points x y} {
+    set nearest ""
+    set best 1e9
+    dict for {name point} $node_points {
+        lassign $point node_x node_y
+        set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $name
+        }
+    }
+    return $nearest
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# Items are {iterm x y} in microns. The longer side is cut at the item that
+# shares the items out between the two halves' counts of groups.
+proc hbu::split_sinks {items groups} {
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set first [expr {$groups / 2}]
+    set cut [expr {round(double([llength $sorted]) * $first / $groups)}]
+    return [concat \
+        [hbu::split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [hbu::split_sinks [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+# Groups cut round a bank corner come out L-shaped, so every sink moves
+# to the group whose centre is nearest, a few times over.
+proc hbu::regroup {groups} {
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set centres [lmap group $groups { hbu::centre $group }]
+        set moved [lmap group $groups { list }]
+        foreach group $groups {
+            foreach item $group {
+                lassign $item iterm x y
+                set best 0
+                set distance 1e9
+                foreach centre $centres index [lsearch -all $centres *] {
+                    lassign $centre centre_x centre_y
+                    set here [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                    if {$here < $distance} {
+                        set distance $here
+                        set best $index
+                    }
+                }
+                lset moved $best [concat [lindex $moved $best] [list $item]]
+            }
+        }
+        set groups [lmap group $moved {
+            if {![llength $group]} continue
+            set group
+        }]
+    }
+    return $groups
+}
+
+proc hbu::centre {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The sink next to the centre of a group, where a gate can be placed. The
+# centre itself of a group that bends round a bank corner lies on the
+# bank, and the legalizer moved such a gate up to 45 um.
+proc hbu::gate_point {items} {
+    lassign [hbu::centre $items] x y
+    set best ""
+    foreach item $items {
+        lassign $item iterm item_x item_y
+        set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $item_x $item_y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+proc hbu::sink_items {net} {
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm [hbu::microns $x] [hbu::microns $y]]
+    }
+    return $items
+}
+
+# Drivers of the scan enable leaves, so that every gate copy takes its test
+# enable from the leaf next to it
+proc hbu::scan_enable_drivers {} {
+    set drivers {}
+    set queue [list [[[hbu::block] findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                set buffered 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {!$buffered && $driver ne "NULL"} {
+            lassign [$driver getAvgXY] found x y
+            lappend drivers [list $net [hbu::microns $x] [hbu::microns $y]]
+        }
+    }
+    return $drivers
+}
+
+proc hbu::nearest_net {items x y} {
+    set nearest ""
+    set best 1e9
+    foreach item $items {
+        lassign $item net item_x item_y
+        set distance [expr {abs($x - $item_x) + abs($y - $item_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    return $nearest
+}
+
+# A gate with a large fanout is copied once for each group of gate_sinks
+# registers, and each copy is placed in the middle of its group. A single
+# gate drove up to 267 registers over 190 by 110 um through a tree of about
+# 280 ps, so its enable was checked that much ahead of the registers that
+# set it, and the tree's own spread was up to 85 ps. The copies are of a
+# stronger gate, because a group that bends round a bank corner puts a long
+# wire between the gate and its tree. Copies that drove their groups
+# without a tree were 40 ps closer to their registers but spread them
+# twice as wide.
+proc hbu::copy_gate {gate scan_enables} {
+    set block [hbu::block]
+    set output [[$gate findITerm GCLK] getNet]
+    set items [hbu::sink_items $output]
+    set groups [expr {int(ceil(double([llength $items]) / $hbu::gate_sinks))}]
+    set gates [list $gate]
+    set master [[ord::get_db] findMaster $hbu::gate_master]
+    set index 0
+    foreach group [hbu::regroup [hbu::split_sinks $items $groups]] {
+        lassign [hbu::gate_point $group] x y
+        if {$index == 0} {
+            set copy $gate
+            $copy swapMaster $master
+        } else {
+            set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+            set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+            [$copy findITerm GCLK] connect $net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend gates $copy
+        }
+        set test [$copy findITerm SE]
+        if {[llength $scan_enables]} {
+            if {[$test getNet] ne "NULL"} {
+                $test disconnect
+            }
+            $test connect [hbu::nearest_net $scan_enables $x $y]
+        } elseif {$copy ne $gate} {
+            $test connect [[$gate findITerm SE] getNet]
+        }
+        $copy setLocation [hbu::dbu $x] [hbu::dbu $y]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+    return $gates
+}
+
+# The leaf and gate drivers of a node hang on a buffer of their own, so that
+# their load does not slow the H-tree on its way to the bank ports.
+proc hbu::leaf_net {node} {
+    variable node_nets
+    variable node_points
+    variable leaf_nets
+    if {![dict exists $leaf_nets $node]} {
+        lassign [dict get $node_points $node] x y
+        dict set leaf_nets $node [hbu::add_clock_buffer $hbu::tree_buffer clock_${node}_leaves \
+            [dict get $node_nets $node] $x $y]
+    }
+    return [dict get $leaf_nets $node]
+}
+
 set block [hbu::block]
 set points [hbu::tree_points]
 hbu::check_pair_taps $points
 set port_net [[$block findBTerm core_clk] getNet]
+
+# The ctl_clk gate is the instance of the generated clock's source pin
+set ctl_pin [lindex [get_property [get_clocks ctl_clk] sources] 0]
+set ctl_gate [$block findInst [get_full_name [get_cells -of_objects $ctl_pin]]]
+set ctl_point [hbu::pin_point $ctl_gate CLK]
 
 # Sinks taken off the port net before the tree is built from it
 set sinks {}
@@ -125,14 +351,19 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
-set node_nets [dict create]
-set node_points [dict create]
-foreach node [hbu::tree_nodes $points] {
+set nodes [hbu::tree_nodes $points $ctl_point]
+set ctl_node [lindex $nodes end 0]
+set hbu::node_nets [dict create]
+set hbu::node_points [dict create]
+set hbu::leaf_nets [dict create]
+foreach node $nodes {
     lassign $node name parent x y
-    set input [expr {$parent eq "" ? $port_net : [dict get $node_nets $parent]}]
-    dict set node_nets $name [hbu::add_clock_buffer $hbu::tree_buffer clock_$name $input $x $y]
-    dict set node_points $name [list $x $y]
+    set input [expr {$parent eq "" ? $port_net : [dict get $hbu::node_nets $parent]}]
+    dict set hbu::node_nets $name [hbu::add_clock_buffer $hbu::tree_buffer clock_$name $input $x $y]
+    dict set hbu::node_points $name [list $x $y]
 }
+set node_nets $hbu::node_nets
+set node_points $hbu::node_points
 
 # ----------------------------------------------------------------------------
 # Banks
@@ -147,46 +378,67 @@ foreach iterm $sinks {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf groups
+# Clock gates
 # ----------------------------------------------------------------------------
-# Every other sink hangs on the nearest node. The registers of one node share
-# a leaf driver, under which the tree builder makes the leaf tree. Each clock
-# gate gets its own driver, so that its branch can be delayed on its own to
-# match the registers beside it.
-set leaf_sinks [dict create]
-set gates 0
+# Each gate, with its copies, gets a driver of its own among its copies,
+# fed from the node nearest the middle of its registers, so that its branch
+# can be delayed on its own to match the registers beside it. A driver
+# left at the node put the tree's first branches on the banks, and the
+# legalizer moved them up to 60 ps apart. The ctl_clk gate hangs on the end
+# of the south branch.
+set clock_nets {}
+set scan_enables [hbu::scan_enable_drivers]
+set gate_index 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $hbu::macro_master} continue
-    lassign [$iterm getAvgXY] found x y
-    set x [hbu::microns $x]
-    set y [hbu::microns $y]
-    set nearest ""
-    set best 1e9
-    dict for {name point} $node_points {
-        lassign $point node_x node_y
-        set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $name
-        }
-    }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lassign [dict get $node_points $nearest] node_x node_y
-        set gate_net [hbu::add_clock_buffer $hbu::leaf_buffer clock_gate_$gates \
-            [dict get $node_nets $nearest] $node_x $node_y]
-        $iterm connect $gate_net
-        incr gates
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set items [hbu::sink_items $output]
+    if {[$inst getName] eq [$ctl_gate getName]} {
+        set name ctl
+        set node $ctl_node
+        set gates [list $inst]
     } else {
-        dict lappend leaf_sinks $nearest $iterm
+        set name $gate_index
+        set node [hbu::nearest_node $node_points {*}[hbu::centre $items]]
+        set gates [hbu::copy_gate $inst $scan_enables]
+        incr gate_index
     }
+    set gate_items [lmap gate $gates {
+        lassign [$gate getLocation] x y
+        list $gate [hbu::microns $x] [hbu::microns $y]
+    }]
+    set gate_net [hbu::add_clock_buffer $hbu::leaf_buffer clock_gate_$name \
+        [hbu::leaf_net $node] {*}[hbu::gate_point $gate_items]]
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $gate_net
+        lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+    if {[llength $gates] > 1} {
+        lappend clock_nets [$gate_net getName]
+    }
+    utl::info FLW 1004 [format "gate %-44s %4d registers, %2d copies on %s" \
+        [$inst getName] [llength $items] [llength $gates] $node]
 }
 
-set clock_nets {}
+# ----------------------------------------------------------------------------
+# Leaf groups
+# ----------------------------------------------------------------------------
+# Every other sink hangs on the nearest node. The registers of one node
+# share a leaf driver, under which the tree builder makes the leaf tree.
+set leaf_sinks [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $hbu::macro_master || [string match ICG* $master]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend leaf_sinks [hbu::nearest_node $node_points [hbu::microns $x] [hbu::microns $y]] $iterm
+}
+
 dict for {name members} $leaf_sinks {
     lassign [dict get $node_points $name] x y
     set leaf_net [hbu::add_clock_buffer $hbu::leaf_buffer clock_leaf_$name \
-        [dict get $node_nets $name] $x $y]
+        [hbu::leaf_net $name] $x $y]
     foreach iterm $members {
         $iterm connect $leaf_net
     }
@@ -194,16 +446,13 @@ dict for {name members} $leaf_sinks {
     utl::info FLW 1002 [format "leaf %-12s %5d sinks" $name [llength $members]]
 }
 
-# The clock gates' outputs, ctl_clk among them, get trees of their own
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
+# The gate copies are legalized first, so that the tree builder starts each
+# gate's tree where the gate will stay.
+detailed_placement
 
-# Only the leaf nets are built, so the tree builder leaves the trunk and
-# H-tree as they are. The names go as one string, with the escaped brackets
-# of the database names kept.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# Only the leaf and gate nets are built, so the tree builder leaves the
+# trunk and H-tree as they are. The names go as one string, with the
+# escaped brackets of the database names kept.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -obstruction_aware \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
 utl::info FLW 1003 "[llength $clock_nets] leaf and gated nets offered to the tree builder"

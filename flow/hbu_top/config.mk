@@ -118,10 +118,44 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = flow/hbu_top/func.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# From the clock tree on, repairs see both corners, so that hold is
+# repaired at FF, where it is signed off. Placement keeps the slow corner
+# alone.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS        = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_views)/hbu_bank_FF.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Most hold buffers sit on scan shift hops (QN to SI of neighbours), where
+# the fast corner's clock to output barely covers the hold time and the
+# uncertainty, so each ps of margin costs several hundred buffers in the
+# crowded middle of the spine.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 5
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = flow/hbu_top/route.tcl
+# Global routing leaves its last overflow to the detailed router (see
+# route.tcl). Setup repair on global-route parasitics is skipped, because at
+# both corners it stalled for over ten minutes on the worst path alone.
+# Antennas are repaired after detailed routing only: after a global route
+# with overflow, the antenna step left no global routes behind it and the
+# parasitic estimate that follows it stopped (EST-0005).
+export PRE_GLOBAL_ROUTE_TCL         = flow/hbu_top/route.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+export ADDITIONAL_GDS = build/hbu_bank/final.gds
+
+# The kit gives M8 and M9 no resistance, which stops the flow's own drop
+# analysis. The drop is measured at sign-off.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -51,8 +51,12 @@ set clock_port [get_ports core_clk]
 set inputs     [delete_from_list [all_inputs] $clock_port]
 set outputs    [all_outputs]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+# The hand-off views are written without drivers, because the timing model
+# would count the clock driver into every arc.
+if {![info exists ::env(HANDOFF_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_port
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+}
 set_load 5 $outputs
 
 # Budgets count from the mean clock arrival at the registers

@@ -60,7 +60,7 @@ step flow_bank make ci-flow
 # top on its synthesized netlist over the bank's views
 step early_bank run_signoff early_bank signoff/hbu_bank.toml \
   --early build/hbu_bank/gp.odb --out build/ci/early_bank
-step synth_top make top-synth top-bank-views
+step synth_top make BANK_VIEWS_FROM=place top-synth top-bank-views
 step early_top run_signoff early_top signoff/hbu_top.toml \
   --early build/hbu_top/synth.v --out build/ci/early_top
 
