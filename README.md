@@ -14,66 +14,84 @@ back in four 256-bit beats, and an AXI4-Lite slave at half the core clock
 carries commands, configuration and event counters. The unit is built in
 ASAP7 at 1.0 GHz, with the bank hardened once and placed eight times.
 
-![Placed top level](runs/hbu_top-place.png)
+![Bank partition, final layout](runs/hbu_bank-final.png)
 
-The unit is **not signed off**. Both levels are synthesized at full size and
-placed on the designed floorplan, the bank through global routing and the top
-through its clock tree. Detailed routing, GDS and the full sign-off runs are
-open, and so is placed setup timing at the top (section "Open items").
-The figures below describe commit 9fcc375 and the runs that runs/README.rst
-lists with their commits.
+The bank partition hbu_bank is **signed off**: `signoff run
+signoff/hbu_bank.toml` gives SIGNOFF PASS on its final database (run
+bank-signoff-12). The unit, hbu_top, is **not signed off**. It is placed
+within the stage's target and has its clock tree, but its clock-gate enables
+miss setup after the tree and its detailed routing has not converged, so it
+has no GDS and no sign-off run yet (section "Open items"). The RTL is frozen
+at commit b33d2f8. The figures below describe commit 7a4c393 and the runs
+that runs/README.rst lists with their commits.
 
 ## Targets and results
 
-Timing figures rest on the typical-only fakeram view and on placement or
-global-route parasitics, so they are estimates.
+Top-level timing and clock figures rest on placement estimates, and every
+path through an SRAM on the kit's typical-only fakeram view.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Image histogram throughput, RTL | at least 4,000 atomics per 1,000 cycles | 4,000 | bench-rtl-2 |
-| Uniform-bin throughput, RTL | at least 2,000 atomics per 1,000 cycles | 2,021 | bench-rtl-2 |
-| Throughput on the netlist | as on RTL | not run (gatesim) | |
-| Bench on RTL, 12 runs | all pass | pass | bench-rtl-2 |
-| Mutants | 85% and 70% caught | pass, two known survivors | bench-rtl-2 |
-| Setup at SS, bank | 0 ps at sign-off | +0.5 ps at global route | bank-route-7 |
-| Hold at FF, bank | 0 ps at sign-off | +10.0 ps at global route | bank-route-7 |
-| Setup at SS, top | 0 ps at sign-off | -50.6 ps placed; -473.9 ps after the spine change, on scan ports | top-place-2, top-place-4 |
-| Bank utilization at placement | 53% | 52.9% | bank-place-2 |
-| Global route overflow | 0 | bank 0, top 32 | bank-grt-6, top-grt-3 |
-| Bank detailed routing | no violation | 12 violations, stopped | bank-route-7 |
-| core_clk insertion, flat | at most 590 ps | 571.4 ps | top-cts-4 (own-checks.rst) |
-| core_clk skew, flat | at most 100 ps | 129.2 ps | top-cts-4 (own-checks.rst) |
-| ctl_clk insertion | at most 420 ps | 468.0 ps | top-cts-4 (own-checks.rst) |
-| Bank clock port, R0 against MX | within 20 ps | 1.4 ps | top-cts-4 (own-checks.rst) |
-| SLVT share | at most 32% of cells | 16.1% | top-cts-4 (own-checks.rst) |
-| Hold buffer area | under 10% of cell area | 5.5% unit, 7.5% bank | top-cts-4 (own-checks.rst) |
-| Static IR drop | at most 2.5% per rail | not run | |
+| Image histogram throughput, RTL | at least 4,000 atomics per 1,000 cycles | 4,000 | bench-rtl-3 |
+| Uniform-bin throughput, RTL | at least 2,000 atomics per 1,000 cycles | 2,021 | bench-rtl-3 |
+| Throughput on the bank's netlists (gatesim) | as on RTL | pass | bank-signoff-12 |
+| Bench on RTL, 12 runs | all pass | pass | bench-rtl-3 |
+| Coverage, lines and branches | 90% | 99.6% and 98.4% (unit), 100% (bank) | CI, bank-signoff-12 |
+| Mutants | 85% and 70% caught | 96.7% and 95.0%, two known survivors | CI |
+| Bank sign-off | SIGNOFF PASS | PASS | bank-signoff-12 |
+| Setup at SS, bank | 0 ps | +14.5 ps | bank-signoff-12 |
+| Hold at FF, bank | 0 ps | +7.7 ps | bank-signoff-12 |
+| Bank DRC, LVS, routing | clean | clean | bank-signoff-12 |
+| Static IR drop, bank | at most 1.0% (its share of 2.5%) | 0.38% | bank-signoff-12 |
+| Bank power at the workload | | 24.2 mW (TT) | bank-signoff-12 |
+| Bank utilization | 53% | 54.2% | bank-route-11 |
+| Setup at SS, top placed | within 50 ps | +3.4 ps | top-place-7 |
+| Setup at SS, top after the tree | 0 ps at sign-off | -236.0 ps, clock-gate enables | top-cts-8 |
+| Hold at FF, top after the tree | 0 ps at sign-off | +0.8 ps | top-cts-8 |
+| core_clk insertion, flat | at most 590 ps | 556.8 ps (estimate) | top-cts-8 |
+| core_clk skew, flat | at most 100 ps | 86.6 ps (estimate) | top-cts-8 |
+| ctl_clk insertion | at most 420 ps | 406.6 ps (estimate) | top-cts-8 |
+| Bank clock port, R0 against MX | within 20 ps | 1.7 ps (estimate) | top-cts-8 |
+| Top global route overflow | 0 | 79, left to the detailed router | top-grt-8 |
+| Top detailed routing | no violation | not converged | top-route-9 |
+| SLVT share | at most 32% of cells | 18.4% bank | bank-route-11 |
+| Hold buffer area | under 10% of cell area | 7.8% bank, 5.2% unit | bank-route-11, top-cts-8 |
+| Static IR drop, unit | at most 2.5% per rail | not run (no routed top) | |
+| Scan shift, 36 chains | every chain flushes | pass on the placed top | top-place-6 |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck |
 
-![Bank at global route](runs/hbu_bank-grt.png)
+![Top level after the clock tree](runs/hbu_top-cts.png)
 
 ## Test command
 
     make ci
 
 runs what `.ci/run` runs: the unit benches of the bank, the front end and the
-back end; `signoff run signoff/hbu_top.toml --only lock,design,bench,mutants`;
-the bank flow through global placement with its constraint, macro and supply
-checks; `signoff run --early` on both levels; and the floorplan and scan
-checks of the placed bank, and the four-state reset check. It ends with a
-line `N passed, N failed`.
+back end; the four-state reset check; `signoff run signoff/hbu_top.toml
+--only lock,design,bench,coverage,mutants` and `signoff run
+signoff/hbu_bank.toml --only lock,design,bench`; the bank flow through
+global placement with its constraint, macro and supply checks; `signoff run
+--early` on both levels; and the floorplan and scan checks of the placed
+bank. It ends with a line `N passed, N failed` and takes about 13 minutes on
+a clean clone.
 
-Other targets: `make model` (the two Murphi models of the ordering rules,
-outside CI), `make own-checks` (scan shift, clock insertion and skew, flat
-timing, cell figures; they need the later stages), `make bank-place`,
-`make bank-grt`, `make top-place`, `make top-cts`, `make top-bank-views`.
+Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
+each level with its own output folder, then the project's own checks),
+`make handoff` (GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the
+unit in build/handoff), `make bank-flow` (the bank to GDS and its views),
+`make top-final`, `make own-checks` (scan shift through all 36 chains,
+flat clock insertion and skew, flat timing across both levels, cell
+figures), `make model` (the two Murphi models of the ordering rules, outside
+CI) and `make top-feed-points` (the supply feed points that the top's
+sign-off configuration includes).
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off of every
 level; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts
-and its asap7 platform, Yosys with read_slang, Verilator, Icarus Verilog and
-rumur (installed by `make model` from Debian's packages when missing).
+and its asap7 platform, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout (layout pictures) and rumur (installed by `make model` from Debian's
+packages when missing).
 
 ## Layout of the repository
 
@@ -93,16 +111,18 @@ rumur (installed by `make model` from Debian's packages when missing).
 
 Every open item also stands in signoff/pending.
 
-- Detailed routing, GDS, hand-off views and the full `signoff run` at both
-  levels. The bank's detailed routing stopped at 12 violations at macro 0's
-  pin edge; interleaving the counters over the four macros would cut the
-  wires leaving each read-register channel by four (runs/hbu_bank-congestion.rst).
-- Top setup timing: the scan chain ends lie up to 700 um from the east-end
-  scan pins, and the func-mode scan port budget of 500 ps fails there.
-- Top clock tree: core_clk skew 129.2 ps and ctl_clk insertion 468.0 ps.
-- The 36-chain shift simulation of the unit netlist does not build, because
-  the scan enable buffers share names with their nets; the bank's chains
-  flush.
-- Flat timing across both levels waits for routed netlists and parasitics.
-- Static IR drop has not been run.
-- Gate-level simulation, equivalence, coverage freeze and the RTL freeze.
+- Top setup after the clock tree: the enables of the dispatch exit-buffer
+  clock gates miss by up to 236 ps (TNS -20,680 ps) and the window slot
+  gates by up to 98.5 ps. The enable depends on the dispatch select, which
+  arrives about 840 ps after the clock, and must reach gate copies spread
+  over 190 um. No placement of the gates closes it; the enable needs an
+  early superset with the late select moved to a data multiplexer at the
+  entry flops, which is an RTL change (runs/hbu_top-clock.rst).
+- Top detailed routing has not converged. It stood at 62,534 violations
+  after its second pass, round the crossing of the centre column and the
+  spine, where rows are 76% full after the tree and hold repair. That area
+  needs a lower placement density.
+- No top GDS, hand-off views or top sign-off run yet, so flat timing, the
+  unit's static IR drop and the routed clock figures are not measured.
+  Every top clock figure above is a placement estimate.
+- The own checks have run on the placed and tree databases only (runs/own-checks.rst).
