@@ -18,11 +18,11 @@ not exist yet.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                     |
 +======+==========================================+==========+======================================+================================+
-| O1   | On uniform bins an in-order exit queue   | serious  | Eight-entry exit buffer. Each cycle  | +test=uniform on RTL, on the   |
-|      | gives 1.87 atomics per cycle against the |          | the two oldest entries bound for     | netlist (planned)              |
-|      | 2.0 required, because its two head       |          | different banks with credits are     |                                |
-|      | entries share a bank in one cycle of     |          | sent, never passing an older entry   |                                |
-|      | eight or wait for a credit.              |          | of the same line.                    |                                |
+| O1   | On uniform bins an in-order exit queue   | serious  | Eight-entry exit buffer. Each cycle  | +test=uniform on RTL, and on   |
+|      | gives 1.87 atomics per cycle against the |          | the two oldest entries bound for     | the bank netlists (gatesim of  |
+|      | 2.0 required, because its two head       |          | different banks with credits are     | run bank-signoff-12); the      |
+|      | entries share a bank in one cycle of     |          | sent, never passing an older entry   | unit's netlist waits for the   |
+|      | eight or wait for a credit.              |          | of the same line.                    | top's final database           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | O2   | A READ_CLEAR of line 9 accepted one edge | minor    | The request travels as a marker      | +test=readback (a readback in  |
 |      | after a beat on line 9 looks up the      |          | through the ingress pipeline behind  | each of the five cycles after  |
@@ -52,17 +52,19 @@ not exist yet.
 |      | ingress register drops it under its      |          |                                      | four-state reset simulation    |
 |      | synchronous reset.                       |          |                                      |                                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
-| B1   | The tolerances put an SRAM clock pin at  | serious  | Bank port 270 +- 7 ps, bank flops    | clock insertion and skew       |
-|      | 445 ps and a bank flop at 545 ps, 100 ps |          | 240 +- 15 ps and SRAM pins 200 +- 10 | script, routed and flat, SS    |
-|      | apart (105 ps derated), and the bank     |          | ps from the port, top flops 510 +-   | with late derate, each bank in |
-|      | port at 270 +- 10 ps used the whole 20   |          | 20 ps: 453 to 532 ps, 476 to 559 ps  | both orientations (planned)    |
-|      | ps mirror allowance.                     |          | derated.                             |                                |
+| B1   | The tolerances put an SRAM clock pin at  | serious  | Bank port 270 +- 7 ps, bank flops    | make clock-check, flat, SS     |
+|      | 445 ps and a bank flop at 545 ps, 100 ps |          | 240 +- 15 ps and SRAM pins 200 +- 10 | with late derate, each bank in |
+|      | apart (105 ps derated), and the bank     |          | ps from the port, top flops 510 +-   | both orientations: run         |
+|      | port at 270 +- 10 ps used the whole 20   |          | 20 ps: 453 to 532 ps, 476 to 559 ps  | top-cts-8 on placement         |
+|      | ps mirror allowance.                     |          | derated.                             | estimates (R0 against MX       |
+|      |                                          |          |                                      | 1.7 ps); routed figures wait   |
+|      |                                          |          |                                      | for the top's final database   |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | B2   | The window, lane registers and beat      | minor    | The top's regions are sized from     | top placement and its          |
-|      | buffer hold about 3,100 flops (1,126 um2 |          | flop counts. The column is about 40  | floorplan checks (planned)     |
-|      | as scan flops), which fill 57 to 68% of  |          | um wide, and the window, exit buffer |                                |
-|      | a 30 x 110 um column once routing growth |          | and dispatch spread along the spine  |                                |
-|      | is added.                                |          | on both sides of it.                 |                                |
+|      | buffer hold about 3,100 flops (1,126 um2 |          | flop counts. The column is about 40  | floorplan: runs top-place-7    |
+|      | as scan flops), which fill 57 to 68% of  |          | um wide, and the window, exit buffer | and top-cts-8, whose rows at   |
+|      | a 30 x 110 um column once routing growth |          | and dispatch spread along the spine  | the column crossing are 76%    |
+|      | is added.                                |          | on both sides of it.                 | full and route with violations |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+
 | B3   | 90 um is 333.3 rows of 0.270 um and 190  | minor    | 334 rows (90.18 um) by 3,518 sites   | bank floorplan checks on the   |
 |      | um is 3,518.5 sites of 0.054 um, so the  |          | (189.97 um), at 52.4% utilization.   | placed bank                    |
