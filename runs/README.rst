@@ -42,6 +42,10 @@ bank-route-11        0e47864     final    +14.5      0.0         +7.7 FF     0  
 top-place-5          9716651+    place    -6.8       -25.6       +40.0 id.   \-          \-       10,180        hbu_top-place2.rst
 top-place-6          b33d2f8     place    +4.2       0.0         +40.1 id.   7           \-       10,441        hbu_top-place2.rst
 top-place-7          0e47864     place    +3.4       0.0         \-          \-          \-       10,355        hbu_top-place2.rst
+top-cts-8            7a4c393     cts      -236.0     -20,680     +0.8 FF     \-          \-       \-            hbu_top-clock.rst
+top-grt-8            7a4c393     grt      \-         \-          \-          79          \-       \-            hbu_top-clock.rst
+top-route-8          7a4c393     route    \-         \-          \-          \-          113,079  \-            hbu_top-clock.rst
+top-route-9          7a4c393     route    \-         \-          \-          \-          61,491   \-            hbu_top-clock.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with the flow changes that the record describes, not
@@ -52,6 +56,11 @@ sign-off holds at 0; the worst functional path had +3.6 ps.
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The
 overflow of top-place-6 is from a global route before the clock tree.
+
+Runs top-route-8 and top-route-9 are the same detailed route of top-grt-8,
+at 4 and 10 threads. Run top-route-8 was stopped after its first pass, and
+top-route-9 had 61,491 violations after its third pass and was stopped at
+the end of the session. Their DRC figure is the router's violation count.
 
 2 Bench runs
 ============

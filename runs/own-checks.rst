@@ -157,3 +157,32 @@ figures-check    placed bank with every cell swapped to SLVT       SLVT share 65
 The flat timing and the clock figures wait for routed databases and the
 sign-off runs' SPEF. The 36-chain scan run passes only on a renamed copy of
 the netlist until the scan enable buffers are renamed in the flow.
+
+6 Runs on the signed-off bank and the top's tree
+================================================
+
+The checks were run again (run own-checks-2, commit 7a4c393) on the bank's
+final database of bank-route-11, with the SPEF of its sign-off run, and on
+the top's database of top-cts-8, whose wires are estimated from the
+placement. Flat timing was not run, because the top has no routed netlist.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Figures
+===============  ==============================  ======  ====================================================
+scan-check       bank final, top cts             PASS    36 chains flushed, longest 2,035 flops, 2,163 cycles
+clock-check      bank final, top cts             PASS    core_clk 556.8 ps, skew 86.6 ps, ctl_clk 406.6 ps
+figures-check    bank final, top cts             PASS    SLVT 16.1% of 192,766 cells, hold cells 5.8%
+flat-timing      none                            \-      not run, no routed top
+===============  ==============================  ======  ====================================================
+
+::
+
+    SCAN PASS: 36 chains, longest 2035 flops, 2163 shift cycles
+    core_clk insertion 556.8 ps (limit 590), skew 86.6 ps (limit 100)
+    ctl_clk insertion 406.6 ps (limit 420)
+    bank clock port R0 against MX 1.7 ps (limit 20)
+    FIGURES PASS: SLVT 16.1% of 192766 cells (limit 32%), hold cells 5.8% of cell area (limit under 10%)
+
+The unit netlist now builds in Icarus, since the scan enable buffers carry
+names of their own. The clock figures at the top are estimates until the
+top is routed and extracted.

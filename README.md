@@ -48,16 +48,16 @@ path through an SRAM on the kit's typical-only fakeram view.
 | Setup at SS, top placed | within 50 ps | +3.4 ps | top-place-7 |
 | Setup at SS, top after the tree | 0 ps at sign-off | -236.0 ps, clock-gate enables | top-cts-8 |
 | Hold at FF, top after the tree | 0 ps at sign-off | +0.8 ps | top-cts-8 |
-| core_clk insertion, flat | at most 590 ps | 556.8 ps (estimate) | top-cts-8 |
-| core_clk skew, flat | at most 100 ps | 86.6 ps (estimate) | top-cts-8 |
-| ctl_clk insertion | at most 420 ps | 406.6 ps (estimate) | top-cts-8 |
-| Bank clock port, R0 against MX | within 20 ps | 1.7 ps (estimate) | top-cts-8 |
+| core_clk insertion, flat | at most 590 ps | 556.8 ps (estimate) | own-checks-2 (top-cts-8) |
+| core_clk skew, flat | at most 100 ps | 86.6 ps (estimate) | own-checks-2 (top-cts-8) |
+| ctl_clk insertion | at most 420 ps | 406.6 ps (estimate) | own-checks-2 (top-cts-8) |
+| Bank clock port, R0 against MX | within 20 ps | 1.7 ps (estimate) | own-checks-2 (top-cts-8) |
 | Top global route overflow | 0 | 79, left to the detailed router | top-grt-8 |
 | Top detailed routing | no violation | not converged | top-route-9 |
-| SLVT share | at most 32% of cells | 18.4% bank | bank-route-11 |
-| Hold buffer area | under 10% of cell area | 7.8% bank, 5.2% unit | bank-route-11, top-cts-8 |
+| SLVT share | at most 32% of cells | 16.1% of 192,766 unit cells | own-checks-2 (top-cts-8) |
+| Hold buffer area | under 10% of cell area | 5.8% unit, 7.8% bank | own-checks-2, bank-route-11 |
 | Static IR drop, unit | at most 2.5% per rail | not run (no routed top) | |
-| Scan shift, 36 chains | every chain flushes | pass on the placed top | top-place-6 |
+| Scan shift, 36 chains | every chain flushes | pass on the top's tree database | own-checks-2 (top-cts-8) |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck |
 
 ![Top level after the clock tree](runs/hbu_top-cts.png)
@@ -125,4 +125,5 @@ Every open item also stands in signoff/pending.
 - No top GDS, hand-off views or top sign-off run yet, so flat timing, the
   unit's static IR drop and the routed clock figures are not measured.
   Every top clock figure above is a placement estimate.
-- The own checks have run on the placed and tree databases only (runs/own-checks.rst).
+- The own checks have run on the bank's final database and the top's tree
+  database only (runs/own-checks.rst); flat timing needs the routed top.
