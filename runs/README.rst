@@ -46,6 +46,9 @@ top-cts-8            7a4c393     cts      -236.0     -20,680     +0.8 FF     \- 
 top-grt-8            7a4c393     grt      \-         \-          \-          79          \-       \-            hbu_top-clock.rst
 top-route-8          7a4c393     route    \-         \-          \-          \-          113,079  \-            hbu_top-clock.rst
 top-route-9          7a4c393     route    \-         \-          \-          \-          61,491   \-            hbu_top-clock.rst
+enable-1             7a4c393+    cts      -93.5      -21,037     +3.6 FF     \-          \-       \-            hbu_top-enable.rst
+enable-2             7a4c393+    cts      -84.7      -42,025     +1.6 FF     \-          \-       \-            hbu_top-enable.rst
+enable-3             7a4c393+    cts      -99.1      -11,375     +0.8 FF     \-          \-       \-            hbu_top-enable.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with the flow changes that the record describes, not
@@ -57,8 +60,9 @@ Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The
 overflow of top-place-6 is from a global route before the clock tree.
 
-Runs top-route-8 and top-route-9 are the same detailed route of top-grt-8,
-at 4 and 10 threads. Run top-route-8 was stopped after its first pass, and
+Runs enable-1 to enable-3 are a trial of an RTL change that was not
+adopted. Runs top-route-8 and top-route-9 are the same detailed route of
+top-grt-8, at 4 and 10 threads. Run top-route-8 was stopped after its first pass, and
 top-route-9 had 61,491 violations after its third pass and was stopped at
 the end of the session. Their DRC figure is the router's violation count.
 

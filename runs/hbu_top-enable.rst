@@ -1,0 +1,60 @@
+=======================================================
+hbu_top: trial of early clock-gate enables
+=======================================================
+
+1 Cause
+=======
+
+After the top's tree (run top-cts-8) the worst setup paths at SS end at the
+clock gates of the dispatch exit-buffer entries (-236.0 ps) and of the
+window slots (-98.5 ps). A gate copy is clocked at about 390 ps, against
+532 ps at the flops that launch its enable, so with the uncertainty, the
+gate's setup and the reconvergence credit its enable is due at about
+1,317 ps. The copies of one gate spread over about 190 um, and the enable
+net takes 190 to 230 ps from its last logic cell, which must therefore
+switch by about 1,100 ps. The entry enable ``write_en`` switched at
+1,306 ps, because it depends on the pick flags of the dispatch select.
+
+2 Trial
+=======
+
+Three versions of one RTL change were synthesized, placed and given the
+tree of commit 7a4c393 in a separate work area (runs enable-1 to
+enable-3). Each passed the top bench with 4,000 and 2,021 atomics per
+1,000 cycles. The change was not adopted, and the RTL stays frozen.
+
+* The entry gates take an early superset, valid exits and an entry that
+  is free or eligible to be sent, and the pick flags steer a hold
+  multiplexer at the payload flops, so that a gated edge without a write
+  keeps the payload. Removing the hold made the top bench fail, so the
+  bench catches it.
+* Each window slot gate takes its own enable from the exit count.
+* Lane 1's gate is enabled whenever two entries are valid.
+
+The figures after the tree, at SS on placement estimates with one corner
+in each session, are listed below (slack in ps).
+
+===============================  ===========  ===========  ===========  ===========
+Group                            top-cts-8    enable-1     enable-2     enable-3
+===============================  ===========  ===========  ===========  ===========
+dispatch entry gate copies       -236.0       +45.6        -47.6        +64.6
+window slot gate copies          -98.5        -88.0        -84.7        -73.2
+lane 1 gate copies               +45.3        -81.5        -30.5        +131.3
+entry payload flops              -25.2        -49.4        -57.0        -43.2
+setup WNS, all paths             -236.0       -93.5        -84.7        -99.1
+setup TNS, all paths             -20,680      -21,037      -42,025      -11,375
+top logic cells (limit 60,000)   57,085       59,749       60,304       60,497
+===============================  ===========  ===========  ===========  ===========
+
+3 Result
+========
+
+The early enable closes the entry gates, with 50 to 100 ps of margin. The
+late pick flags then reach the 2,136 payload flops instead and miss by 43
+to 57 ps before any setup repair after the tree, which this flow does not
+run. The window slot gates stay limited by ``stall``, which is formed at
+about 905 ps. The hold multiplexer costs 2,660 to 3,410 cells, so two of
+the three versions exceed the top's cell limit. A version to adopt needs a
+cheaper hold, an early form of ``stall`` at the slot gates, and setup
+repair after the tree. TT slew at the gate copies, global routing and
+detailed routing were not run on any version.

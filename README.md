@@ -115,9 +115,11 @@ Every open item also stands in signoff/pending.
   clock gates miss by up to 236 ps (TNS -20,680 ps) and the window slot
   gates by up to 98.5 ps. The enable depends on the dispatch select, which
   arrives about 840 ps after the clock, and must reach gate copies spread
-  over 190 um. No placement of the gates closes it; the enable needs an
-  early superset with the late select moved to a data multiplexer at the
-  entry flops, which is an RTL change (runs/hbu_top-clock.rst).
+  over 190 um. No placement of the gates closes it. A trial of an early
+  enable superset, with the late select moved to a hold multiplexer at the
+  entry flops, closed the entry gates (+64.6 ps) but left the payload flops
+  at -43 ps, the window slots at -73 ps through `stall`, and the top over
+  its cell limit, so it was not adopted (runs/hbu_top-enable.rst).
 - Top detailed routing has not converged. It stood at 62,534 violations
   after its second pass, round the crossing of the centre column and the
   spine, where rows are 76% full after the tree and hold repair. That area
