@@ -45,7 +45,7 @@ top-place-7          0e47864     place    +3.4       0.0         \-          \- 
 top-cts-8            7a4c393     cts      -236.0     -20,680     +0.8 FF     \-          \-       \-            hbu_top-clock.rst
 top-grt-8            7a4c393     grt      \-         \-          \-          79          \-       \-            hbu_top-clock.rst
 top-route-8          7a4c393     route    \-         \-          \-          \-          113,079  \-            hbu_top-clock.rst
-top-route-9          7a4c393     route    \-         \-          \-          \-          61,491   \-            hbu_top-clock.rst
+top-route-9          7a4c393     route    \-         \-          \-          \-          28,285   \-            hbu_top-clock.rst
 enable-1             7a4c393+    cts      -93.5      -21,037     +3.6 FF     \-          \-       \-            hbu_top-enable.rst
 enable-2             7a4c393+    cts      -84.7      -42,025     +1.6 FF     \-          \-       \-            hbu_top-enable.rst
 enable-3             7a4c393+    cts      -99.1      -11,375     +0.8 FF     \-          \-       \-            hbu_top-enable.rst
@@ -63,8 +63,9 @@ overflow of top-place-6 is from a global route before the clock tree.
 Runs enable-1 to enable-3 are a trial of an RTL change that was not
 adopted. Runs top-route-8 and top-route-9 are the same detailed route of
 top-grt-8, at 4 and 10 threads. Run top-route-8 was stopped after its first pass, and
-top-route-9 had 61,491 violations after its third pass and was stopped at
-the end of the session. Their DRC figure is the router's violation count.
+top-route-9 went from 113,079 violations after its first pass to 62,534,
+61,491, 35,845 and 28,285 after the next four, and was stopped at 25,692
+in the sixth. Their DRC figure is the router's violation count.
 
 2 Bench runs
 ============

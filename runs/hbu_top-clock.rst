@@ -165,9 +165,10 @@ Where the centre column crosses the spine (x 340 to 480 um, y 50 to
 150 um) the cells fill 72% of the rows after placement and 76% once the
 tree and the hold buffers are in (2,425 cells more, 1,328 of them hold
 buffers). The run was stopped in its second pass. The same route, run
-again at ten threads, ended its second pass with 62,534 violations. No
-routed database, fill or GDS of this placement existed when this record
-was written.
+again at ten threads (run top-route-9), went to 62,534, 61,491, 35,845 and
+28,285 violations after its second to fifth passes, about 11 minutes a
+pass, and was stopped at 25,692 in its sixth. No routed database, fill or
+GDS of this placement exists.
 
 5 Not met or not checked
 ========================

@@ -53,7 +53,7 @@ path through an SRAM on the kit's typical-only fakeram view.
 | ctl_clk insertion | at most 420 ps | 406.6 ps (estimate) | own-checks-2 (top-cts-8) |
 | Bank clock port, R0 against MX | within 20 ps | 1.7 ps (estimate) | own-checks-2 (top-cts-8) |
 | Top global route overflow | 0 | 79, left to the detailed router | top-grt-8 |
-| Top detailed routing | no violation | not converged | top-route-9 |
+| Top detailed routing | no violation | 28,285 after five passes, stopped | top-route-9 |
 | SLVT share | at most 32% of cells | 16.1% of 192,766 unit cells | own-checks-2 (top-cts-8) |
 | Hold buffer area | under 10% of cell area | 5.8% unit, 7.8% bank | own-checks-2, bank-route-11 |
 | Static IR drop, unit | at most 2.5% per rail | not run (no routed top) | |
@@ -120,10 +120,11 @@ Every open item also stands in signoff/pending.
   entry flops, closed the entry gates (+64.6 ps) but left the payload flops
   at -43 ps, the window slots at -73 ps through `stall`, and the top over
   its cell limit, so it was not adopted (runs/hbu_top-enable.rst).
-- Top detailed routing has not converged. It stood at 62,534 violations
-  after its second pass, round the crossing of the centre column and the
-  spine, where rows are 76% full after the tree and hold repair. That area
-  needs a lower placement density.
+- Top detailed routing has not converged. It fell from 113,079 violations
+  after the first pass to 28,285 after the fifth and was stopped, about
+  11 minutes a pass at 10 threads. The violations lie round the crossing of
+  the centre column and the spine, where rows are 76% full after the tree
+  and hold repair. That area needs a lower placement density.
 - No top GDS, hand-off views or top sign-off run yet, so flat timing, the
   unit's static IR drop and the routed clock figures are not measured.
   Every top clock figure above is a placement estimate.
