@@ -52,7 +52,7 @@ $(2)-place: build/$(1)/place.odb
 $(2)-gp: build/$(1)/gp.odb
 
 build/$(1)/synth.stamp: FORCE
-	@$$(call stamp,$(3) flow/synth/synth.tcl flow/$(1)/config.mk)
+	@$$(call stamp,$(3) flow/synth/synth.tcl $$(or $$(wildcard flow/$(1)/synth.mk),flow/$(1)/config.mk))
 
 build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
 	@$$(call stamp,build/$(1)/synth.v $$(lib_scripts) $$(filter-out $(4),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.sdc flow/$(1)/config.mk)))
@@ -82,7 +82,7 @@ bank_late_scripts := flow/hbu_bank/clock.tcl flow/hbu_bank/cts.tcl \
 	flow/hbu_bank/eco.tcl flow/hbu_bank/views.tcl
 
 top_late_scripts := flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl \
-	flow/hbu_top/route.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl \
+	flow/hbu_top/route.tcl flow/hbu_top/grt_repair.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl \
 	flow/hbu_top/views.tcl flow/hbu_top/feed_points.tcl
 
 $(eval $(call level_rules,hbu_bank,bank,$(bank_rtl),$(bank_late_scripts)))

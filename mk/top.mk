@@ -29,15 +29,16 @@ build/hbu_top/floorplan.odb: $(BANK_VIEWS)/hbu_bank.lef $(BANK_VIEWS)/hbu_bank_S
 top_results = $(call results,hbu_top)
 top_orfs    = $(call orfs,hbu_top)
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-grt-repair top-route top-final
 
 top-cts:   build/hbu_top/cts.odb
 top-grt:   build/hbu_top/grt.odb
+top-grt-repair: build/hbu_top/grt_repair.odb
 top-route: build/hbu_top/route.odb
 top-final: build/hbu_top/final.gds
 
 build/hbu_top/cts.stamp: FORCE
-	@$(call stamp,flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl)
+	@$(call stamp,flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl flow/hbu_top/late.mk)
 
 build/hbu_top/cts.odb: build/hbu_top/place.odb build/hbu_top/cts.stamp
 	cp build/hbu_top/place.odb $(top_results)/3_place.odb
@@ -57,12 +58,25 @@ build/hbu_top/grt.odb: build/hbu_top/cts.odb build/hbu_top/grt.stamp
 	cp $(top_results)/5_1_grt.sdc build/hbu_top/grt.sdc
 	cp $(top_results)/route.guide build/hbu_top/grt.guide
 
-# Detailed routing follows the guides that global routing wrote with its
-# database, so both are put back together.
-build/hbu_top/route.odb: build/hbu_top/grt.odb
+build/hbu_top/grt_repair.stamp: FORCE
+	@$(call stamp,flow/hbu_top/grt_repair.tcl)
+
+# The flow loads both corners only for its own stage targets, so they are
+# named here.
+build/hbu_top/grt_repair.odb: build/hbu_top/grt.odb build/hbu_top/grt_repair.stamp
 	cp build/hbu_top/grt.odb $(top_results)/5_1_grt.odb
 	cp build/hbu_top/grt.sdc $(top_results)/5_1_grt.sdc
-	cp build/hbu_top/grt.guide $(top_results)/route.guide
+	$(top_orfs) CORNERS="slow fast" RUN_SCRIPT=flow/hbu_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair run
+	cp $(top_results)/5_1_grt_repair.odb $@
+	cp $(top_results)/5_1_grt_repair.sdc build/hbu_top/grt_repair.sdc
+	cp $(top_results)/route.guide build/hbu_top/grt_repair.guide
+
+# Detailed routing follows the guides that global routing wrote with its
+# database, so both are put back together.
+build/hbu_top/route.odb: build/hbu_top/grt_repair.odb
+	cp build/hbu_top/grt_repair.odb $(top_results)/5_1_grt.odb
+	cp build/hbu_top/grt_repair.sdc $(top_results)/5_1_grt.sdc
+	cp build/hbu_top/grt_repair.guide $(top_results)/route.guide
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(top_results)/5_route.odb $@
 	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc

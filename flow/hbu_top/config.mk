@@ -6,35 +6,7 @@ export DESIGN_NAME     = hbu_top
 export DESIGN_NICKNAME = hbu_top
 export PLATFORM        = asap7
 
-# ----------------------------------------------------------------------------
-# Sources and constraints
-# ----------------------------------------------------------------------------
-# The banks are hardened: synthesis reads their Liberty view, which makes
-# hbu_bank a black box, so the bank's own RTL stays out of the file list.
-bank_sources = $(wildcard rtl/hbu_bank*.sv) rtl/hbu_sram_64x256.sv
-
-export VERILOG_FILES = $(filter-out $(bank_sources),$(shell cat rtl/files.f))
-export SDC_FILE      = flow/hbu_top/func.sdc
-export LEVEL_DIR     = flow/hbu_top
-
-bank_views = build/top_flow/bank_views
-
-export ADDITIONAL_LEFS = $(bank_views)/hbu_bank.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(bank_views)/hbu_bank_SS.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-
-# ----------------------------------------------------------------------------
-# Synthesis
-# ----------------------------------------------------------------------------
-export ASAP7_USE_VT           = LVT RVT SLVT
-export CORNER                 = WC
-export SYNTH_SCRIPT           = flow/synth/synth.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 1000
-export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
-
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+include flow/hbu_top/synth.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -96,6 +68,13 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.75
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# One site of padding on each side of every cell. After the tree and hold
+# repair, 20 x 12 um bins of the spine next to the column were 80 to 86%
+# full (run top-grt-8), and detailed routing there stalled on M2 to M4 pin
+# access (end-of-line keep-outs and shorts).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # Repair buffers on nets across a bank land up to half a bank height (167
 # rows) from the nearest row, beyond the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
@@ -106,56 +85,4 @@ export POST_DETAIL_PLACE_TCL = flow/hbu_top/place_repair.tcl
 # clock gates) keeps the metrics' report_checks from ending.
 export SKIP_REPORT_METRICS = 1
 
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
-# The trunk and H-tree are placed by script, and the tree builder only adds
-# the leaf trees below them. The SDC is read again on the built tree, under
-# a name of its own because SDC_FILE is gone by then.
-export PRE_CTS_TCL            = flow/hbu_top/clock.tcl
-export POST_CTS_TCL           = flow/hbu_top/cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC                = flow/hbu_top/func.sdc
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-
-# From the clock tree on, repairs see both corners, so that hold is
-# repaired at FF, where it is signed off. Placement keeps the slow corner
-# alone.
-ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
-export CORNERS        = slow fast
-endif
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank_views)/hbu_bank_FF.lib \
-                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-
-# Most hold buffers sit on scan shift hops (QN to SI of neighbours), where
-# the fast corner's clock to output barely covers the hold time and the
-# uncertainty, so each ps of margin costs several hundred buffers in the
-# crowded middle of the spine.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 5
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-# Global routing leaves its last overflow to the detailed router (see
-# route.tcl). Setup repair on global-route parasitics is skipped, because at
-# both corners it stalled for over ten minutes on the worst path alone.
-# Antennas are repaired after detailed routing only: after a global route
-# with overflow, the antenna step left no global routes behind it and the
-# parasitic estimate that follows it stopped (EST-0005).
-export PRE_GLOBAL_ROUTE_TCL         = flow/hbu_top/route.tcl
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# ----------------------------------------------------------------------------
-# Final
-# ----------------------------------------------------------------------------
-export ADDITIONAL_GDS = build/hbu_bank/final.gds
-
-# The kit gives M8 and M9 no resistance, which stops the flow's own drop
-# analysis. The drop is measured at sign-off.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =
+include flow/hbu_top/late.mk
