@@ -14,7 +14,7 @@ top-%: NUM_CORES := $(TOP_CORES)
 
 # Detailed routing is most of the top's run time, so it gets more threads,
 # again at a fixed count.
-TOP_ROUTE_CORES := 10
+TOP_ROUTE_CORES := 12
 build/hbu_top/route.odb: NUM_CORES := $(TOP_ROUTE_CORES)
 
 # Synthesis reads the bank's Liberty for its ports only, so a newer view
