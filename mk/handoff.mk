@@ -4,6 +4,9 @@
 
 HANDOFF := build/handoff
 
+# The bank views, also set in top.mk, which is read after this file
+BANK_VIEWS ?= build/top_flow/bank_views
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -83,10 +83,13 @@ build/hbu_top/route.odb: build/hbu_top/grt.odb
 	cp $(top_results)/5_route.odb $@
 	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc
 
-build/hbu_top/final.odb: build/hbu_top/route.odb
+build/hbu_top/final.stamp: FORCE
+	@$(call stamp,flow/hbu_top/final.tcl)
+
+build/hbu_top/final.odb: build/hbu_top/route.odb build/hbu_top/final.stamp
 	cp build/hbu_top/route.odb $(top_results)/5_route.odb
 	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
-	$(top_orfs) do-finish do-gds
+	$(top_orfs) PRE_FINAL_REPORT_TCL=flow/hbu_top/final.tcl do-finish do-gds
 	cp $(top_results)/6_final.odb $@
 	cp $(top_results)/6_final.v build/hbu_top/final.v
 

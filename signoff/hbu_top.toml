@@ -46,6 +46,36 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "chain 0 hands over from the ctl_clk flops to the core_clk flops through a lockup latch, open while ctl_clk is low"
 
+# Resets and scan inputs
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clkrst.u_core_sync.stage"]
+reason = "asynchronous core reset, asserted at once and released through the two-stage core_clk synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_clkrst.u_ctl_sync.stage"]
+reason = "asynchronous control reset, released through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+reason = "the bank chains' scan inputs, which only shift mode captures; func mode holds scan_en at 0, and the SDC cuts them as false paths"
+
+# AXI4-Lite response bit 0 and the low address bits
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit and word aligned, so the two low address bits are not decoded"
+
 # Feed points of the slice's bumps, generated from the grid by
 # make top-feed-points, and compared with the built list at every run
 [power]
