@@ -49,6 +49,25 @@ top-route-9          7a4c393     route    \-         \-          \-          \- 
 enable-1             7a4c393+    cts      -93.5      -21,037     +3.6 FF     \-          \-       \-            hbu_top-enable.rst
 enable-2             7a4c393+    cts      -84.7      -42,025     +1.6 FF     \-          \-       \-            hbu_top-enable.rst
 enable-3             7a4c393+    cts      -99.1      -11,375     +0.8 FF     \-          \-       \-            hbu_top-enable.rst
+enable-4             5e342d6+    cts      -42.8      -5,242      +0.4 FF     \-          \-       \-            hbu_top-enable.rst
+enable-5             5e342d6+    cts      -109.5     -18,217     +2.4 FF     \-          \-       \-            hbu_top-enable.rst
+enable-6             5e342d6+    cts      -24.8      -118.6      +2.4 FF     \-          \-       \-            hbu_top-enable.rst
+enable-7             5e342d6+    cts      -12.3      -172.2      +1.3 FF     \-          \-       \-            hbu_top-enable.rst
+top-place-10         4c27ea1     place    -1.8       -3.5        \-          \-          \-       \-            hbu_top-route.rst
+top-place-11         4c27ea1+    place    +0.5       0.0         \-          \-          \-       \-            hbu_top-route.rst
+top-place-12         4c27ea1+    place    -36.3      -721.3      \-          \-          \-       \-            hbu_top-route.rst
+top-cts-10           4c27ea1+    cts      -267.7     -39,005     +0.9 FF     \-          \-       \-            hbu_top-route.rst
+top-cts-12           4c27ea1+    cts      -367.0     -103,306    +0.4 FF     \-          \-       \-            hbu_top-route.rst
+top-grt-10           4c27ea1+    grt      -519.6     -784,124    -146.1 FF   167         \-       \-            hbu_top-route.rst
+top-cts-13           4c27ea1     cts      -281.0     -46,261     -7.5 FF     \-          \-       \-            hbu_top-route.rst
+top-grt-13           4c27ea1     grt      -488.3     -544,734    -126.5 FF   124         \-       \-            hbu_top-route.rst
+top-place-14         35ab5d4+    place    \-          \-          \-          \-          \-       \-            hbu_top-route.rst
+top-cts-14           35ab5d4+    cts      -39.4      -2,459      -6.4 FF     \-          \-       \-            hbu_top-route.rst
+top-grt-14           35ab5d4+    grt      -443.7     -725,199    -219.7 FF   134         \-       \-            hbu_top-route.rst
+top-route-13         35ab5d4     route    \-          \-          \-          \-          51,480   \-            hbu_top-route.rst
+top-route-15         35ab5d4+    route    \-          \-          \-          \-          50,366   \-            hbu_top-route.rst
+top-signoff-1        35ab5d4+    final    -606.4     \-          -162.2 FF   \-          \-       11,262        hbu_top-route.rst
+top-signoff-2        daa3d6d     final    -606.4     \-          -162.2 FF   \-          \-       11,262        hbu_top-route.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with the flow changes that the record describes, not
@@ -60,8 +79,13 @@ Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The
 overflow of top-place-6 is from a global route before the clock tree.
 
-Runs enable-1 to enable-3 are a trial of an RTL change that was not
-adopted. Runs top-route-8 and top-route-9 are the same detailed route of
+Runs enable-1 to enable-7 are trials of an RTL change that was not
+adopted; enable-4 to enable-7 and top-place-14 to top-grt-14 carry the RTL
+of runs/hbu_top-enable-7.patch. Runs top-place-11 and top-place-12 differ
+from top-place-10 in density and padding only (hbu_top-route.rst, section
+2). Run top-route-15 is top-route-13 capped at three passes on the command
+line, and top-signoff-1 is the first sign-off run of the unit on it, with
+the timing of its extracted parasitics. Runs top-route-8 and top-route-9 are the same detailed route of
 top-grt-8, at 4 and 10 threads. Run top-route-8 was stopped after its first pass, and
 top-route-9 went from 113,079 violations after its first pass to 62,534,
 61,491, 35,845 and 28,285 after the next four, and was stopped at 25,692

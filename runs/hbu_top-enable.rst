@@ -58,3 +58,55 @@ the three versions exceed the top's cell limit. A version to adopt needs a
 cheaper hold, an early form of ``stall`` at the slot gates, and setup
 repair after the tree. TT slew at the gate copies, global routing and
 detailed routing were not run on any version.
+
+4 Second trial
+==============
+
+A second trial (runs enable-4 to enable-7) started from section 3 and
+moved every late select off the clock-gate enables. Each version passed
+the top bench with 4,000 and 2,021 atomics per 1,000 cycles, and removing
+the dispatch hold term or the window slot hold term made the bench fail
+(11 and 10 runs). The changes of the last version are listed below.
+
+* The entry gate opens when exits are waiting and the entry is free or
+  eligible. The held payload and the free-slot payload are selected from
+  registers, and the pick flags choose only at the last level.
+* The lane gates open whenever one (lane 0) or two (lane 1) entries are
+  held. A lane clocked without a send takes zeros, and its valid flags
+  stay low.
+* ``stall`` is read from the exit valid flag at index ``buf_free``. The
+  flags fill from slot 0 up, so this equals the count compare it replaces.
+* Slot m of the window is clocked on any exit at entry m or later and is
+  held only while it is valid and stalled.
+* The bank credit flags and the free-entry count are registered from their
+  next-state values instead of being decoded from the counts.
+* Setup is repaired after the tree (``repair_timing -setup``, at most 10
+  passes, no buffer removal), ahead of hold repair.
+
+The figures after the tree are listed below, at SS on placement estimates
+with one corner in each session (slack in ps). Each version was placed
+with density 0.75 and no padding, as top-cts-8.
+
+===============================  ===========  ===========  ===========  ===========  ===========
+Group                            top-cts-8    enable-4     enable-5     enable-6     enable-7
+===============================  ===========  ===========  ===========  ===========  ===========
+dispatch entry gate copies       -236.0       +178.9       +137.9       +142.0       +170.2
+window slot gate copies          -98.5        +0.4         -12.9        +5.3         +32.6
+lane 0 and lane 1 gate copies    +45.3        +88.6        +109.3       +106.6       +77.1
+entry payload flops              -25.2        -30.0        -3.6         -6.9         +1.4
+setup WNS, all paths             -236.0       -42.8        -109.5       -24.8        -12.3
+setup TNS, all paths             -20,680      -5,242       -18,217      -118.6       -172.2
+hold WNS at FF                   +0.8         +0.4         +2.4         +2.4         +1.3
+top logic cells (limit 60,000)   57,085       56,039       56,985       56,985       57,112
+setup repair after the tree (s)  \-           422          733          216          1,071
+===============================  ===========  ===========  ===========  ===========  ===========
+
+Run enable-5 let the repair remove buffers, and it took out the repeaters
+of the readback data (-70.9 ps before the repair, -105.1 ps after). Run
+enable-6 is the same RTL with buffer removal off. Run enable-7 adds the
+registered free-entry count, whose adder had lain on the payload path. Its
+remaining misses all start at the ``rb_ready`` input, which the change does
+not touch. The pass limit bounds the passes and not the time, which ran
+from 216 to 1,071 s. Global and detailed routing, extracted timing and the
+TT clock slew at the gate copies were not run on these versions, and the
+RTL stays frozen until a version is routed.

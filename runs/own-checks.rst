@@ -158,7 +158,7 @@ The flat timing and the clock figures wait for routed databases and the
 sign-off runs' SPEF. The 36-chain scan run passes only on a renamed copy of
 the netlist until the scan enable buffers are renamed in the flow.
 
-6 Runs on the signed-off bank and the top's tree
+8 Runs on the signed-off bank and the top's tree
 ================================================
 
 The checks were run again (run own-checks-2, commit 7a4c393) on the bank's
@@ -186,3 +186,34 @@ flat-timing      none                            \-      not run, no routed top
 The unit netlist now builds in Icarus, since the scan enable buffers carry
 names of their own. The clock figures at the top are estimates until the
 top is routed and extracted.
+
+9 Runs on the routed top
+========================
+
+The checks were run again (run own-checks-3, commit 35ab5d4) on the bank's
+final database and the top's final database of the capped route
+top-route-15, with the SPEF of the sign-off run top-signoff-1. That route
+still has 50,366 router violations, so the wires of the spine are not
+final, but every net is routed.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Figures
+===============  ==============================  ======  ====================================================
+scan-check       bank final, top final           PASS    36 chains flushed, longest 2,035 flops, 2,163 cycles
+clock-check      bank final, top final, SPEF     FAIL    core_clk 779.6 ps, skew 304.1 ps, R0 against MX 85.0 ps
+flat-timing      both sign-off runs' outputs     FAIL    func SS setup -606.4 ps, func FF hold -162.1 ps
+figures-check    bank final, top final           PASS    SLVT 16.0% of 195,206 cells, hold cells 6.1%
+===============  ==============================  ======  ====================================================
+
+::
+
+    core_clk earliest 475.5 ps at rb_data[9]$_SDFF_PP0_/CLK, latest 779.6 ps at u_dispatch.entry_delta[235]$_DFF_P_/CLK
+    ctl_clk insertion 379.8 ps (limit 420)
+    bank clock port R0 against MX 85.0 ps (limit 20)
+    FLAT FAIL func SS: setup WNS -606.4 ps TNS -889882.8 ps, hold WNS -146.9 ps TNS -42533.9 ps
+    FLAT FAIL func FF: setup WNS -80.3 ps TNS -2433.5 ps, hold WNS -162.1 ps TNS -152050.7 ps
+    FLAT FAIL shift FF: setup WNS 4958.7 ps TNS 0.0 ps, hold WNS -162.1 ps TNS -3328.5 ps
+
+The latest core_clk registers sit behind the dispatch gate copies, whose
+nets from their driver detour on the routes (runs/hbu_top-route.rst,
+section 3). The clock and flat timing failures are open items.
