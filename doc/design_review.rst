@@ -502,3 +502,71 @@ are gone and the route falls to 863 after five passes. Cases 2 to 4 make
 timing and the clock worse than before, and they define the next work: a
 clock routed ahead of the signal nets or on fixed tracks, and the bank
 origins on the M5 track grid (case 1).
+
+6 Review of the selection copies
+================================
+
+The dispatch's selection copies (plan, section 1.4) change the RTL after
+the freeze and were reviewed by a reviewer who had no part in them, from
+the requirements, the plan, the frozen and the changed hbu_dispatch and the
+new hbu_dispatch_select. The reviewer drove the frozen and the changed
+dispatch with the same random stimulus in a comparison bench that is not
+kept in the repository, comparing every output, the payload of valid
+entries and every copy against the master in every cycle. It ran 1.8
+million cycles in Verilator from random register values (90 runs: legal
+traffic, slow credits, few banks, any exit pattern, resets, ``scan_en``
+high in 30% of cycles, scrambled copies and illegal pushes and returns)
+and 20,000 cycles in Icarus from an unknown start, and all passed. The top
+testbench with the bound checks, tb_dispatch and the four-state reset check
+passed on the changed RTL. The cases worked are listed below.
+
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| No.  | Case                                       | Severity | Result                                                 | Covered by                       |
++======+============================================+==========+========================================================+==================================+
+| 1    | Bank bits of the copies for free, held and | none     | Free entries take the slot's bank bits in every copy   | comparison bench; top testbench  |
+|      | sent entries, from an unknown start.       |          | (``early_bank`` masks the old bits with the valid      | copy check (dispatch_copy_state) |
+|      |                                            |          | flag). Every read of an invalid entry's bank bits is   |                                  |
+|      |                                            |          | masked by its valid flag, ``older_j`` or ``write_en``, |                                  |
+|      |                                            |          | so the bench's mask is exact.                          |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 2    | Age rows of free entries.                  | none     | A stale bank bit gives different age bits in two       | comparison bench (scrambled      |
+|      |                                            |          | copies (14,851 of 20,000 cycles with scrambled         | copies): 0 differences in read   |
+|      |                                            |          | copies), but every read masks them, and a column is    | state or outputs                 |
+|      |                                            |          | cleared or rewritten when its entry is written. The    |                                  |
+|      |                                            |          | frozen RTL has the same stale bits.                    |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 3    | Credits, credit flags, free count and the  | none     | Reset in every copy and driven by the same nets; a     | comparison bench (illegal        |
+|      | sources of sent entries.                   |          | wrapped counter wraps alike in every copy and in the   | returns)                         |
+|      |                                            |          | frozen RTL.                                            |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 4    | Free writes and sends at one edge, with    | none     | Entries 0 to 6 valid, 3 exits, ``buf_free`` 3: entry 7 | comparison bench; top testbench  |
+|      | and without ``exit_push``.                 |          | takes slot 0, the first pick slot 1 and the second     | (backpressure)                   |
+|      |                                            |          | slot 2, in that age order, in the frozen RTL and in    |                                  |
+|      |                                            |          | every copy.                                            |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 5    | Copies after scan shift.                   | none     | Shift leaves the copies apart until reset, which       | comparison bench (random start); |
+|      |                                            |          | clears every read register. Lane data loaded during    | four-state reset check           |
+|      |                                            |          | reset carries no valid flag.                           |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 6    | Synthesis merging the copies.              | low      | Not under the flow: each copy's registers feed back on | top synthesis of run sel-1       |
+|      |                                            |          | their own state. Nothing else keeps them apart, and a  | (720 copy flops kept); the RTL   |
+|      |                                            |          | sequential merge would bring the old timing back.      | states the hazard                |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 7    | Superset-enable hold checks, clock gates   | none     | No new gate or clock. The copies' bank bits hang on    | top testbench with the bound     |
+|      | and scan.                                  |          | the entry clocks, 279 registers a gate instead of 267. | checks: passed                   |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 8    | A copy that parts from the master.         | low      | Caught by the bound copy check at edges 123 and 115 of | check seen failing with slice    |
+|      |                                            |          | the uniform and resets runs. tb_dispatch has no copy   | 1's ``crd_return[0]`` held low   |
+|      |                                            |          | check and saw the fault only at cycle 4,027, and the   |                                  |
+|      |                                            |          | netlist bench has none.                                |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 9    | Area in the centre column.                 | risk     | The copies add about 9,000 cells to the top's          | run sel-1 placement and global   |
+|      |                                            |          | synthesis (64,905 to 73,899), in the column whose      | route                            |
+|      |                                            |          | bins were 80 to 86% full.                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+
+The review found no functional fault. The comments of the first version
+said that the copies hold the same state in every cycle, which is untrue
+for the unread registers of free entries and after shift, and were
+corrected. Whether the slices spread and the pick flags arrive in time is
+shown by the runs, not by the review.

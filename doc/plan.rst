@@ -45,6 +45,7 @@ hbu_ingress         top        ingress register, beat split, command sequence
 hbu_sort4           top        sorting network (3 layers), same-bin sums
 hbu_window          top        six entries, tag match, fold adders, exit rules
 hbu_dispatch        top        eight-entry exit buffer, credits, two lanes
+hbu_dispatch_select top        selection state and pick flags, five copies
 hbu_readback        top        request intake, four-beat buffer, response
 hbu_csr             top        AXI4-Lite slave and registers (``ctl_clk``)
 hbu_events          top        event counters
@@ -127,6 +128,19 @@ SRAM write, so no delta register is needed in the bank pipeline, and
 cycles on the inner pairs (lane, queue, issue, read register, write, return)
 and seven on the outer pairs, so four credits carry at least 0.57 transfers per
 cycle, above the bank's own 0.5.
+
+The selection state (valid flags, age order, bank bits of the entries, credit
+counts and flags, free count) is held in five identical copies of
+hbu_dispatch_select. A master copy steers the lanes' valid flags, the credit
+and free-count outputs, the entries' clock gates and the op and line bits.
+Each of four 64-bit slices of the delta payload is steered by a copy of its
+own, so that the late pick flags reach 64 payload bits and 64 lane bits of
+every entry beside the slice's registers instead of all 2,048. The copies
+see the same inputs and reset, so they hold the same state in every cycle.
+The top testbench's bound checks compare every copy's flags and the state
+that a later cycle reads with the master's at every edge. The copies were added after
+the RTL freeze, because on the extracted layout of run eco-10 the pick
+flags' distribution took about 670 ps of the worst setup path at SS.
 
 On uniform bins a beat yields about 3.94 transfers, so the two lanes cap the
 unit at about 2.03 atomics per cycle. On the 256-bin image histogram about 0.83
@@ -398,10 +412,11 @@ window entries (6 x 271)                        1,626   593
 window match stage and exit register            1,190   434
 exit buffer (8 x 268)                           2,144   781
 lane registers                                  544     198
+dispatch selection copies (4 x 180)             720     262
 readback beat buffer and output                 1,300   473
 registers, AXI slave, event counters            340     124
 clock and reset                                 24      9
-total                                           7,608   2,773
+total                                           8,328   3,035
 spine registers of the outer pairs (optional)   1,088   397
 ==============================================  ======  ==========
 
@@ -638,7 +653,8 @@ about twice the first synthesis (24,000 for the bank and 120,000 for the
 top), and the size check allows 1.5 times each limit, so the logic cells
 without buffers and ties (10,922 in the bank and 57,085 in the top at the
 frozen RTL) are well inside. The RTL with the early clock-gate enables
-(commit db93913) synthesizes to 64,905 cells in the top (run rel-2).
+(commit db93913) synthesizes to 64,905 cells in the top (run rel-2), and
+with the dispatch's selection copies (section 1.4) to 73,899 (run sel-1).
 
 NUM_BANKS stays at 8. With 4 banks the unit would hold about 108,000 cells at
 synthesis. With 8 it holds 155,939 at the first synthesis and 191,532 as

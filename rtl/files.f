@@ -9,6 +9,7 @@ rtl/hbu_bank.sv
 rtl/hbu_ingress.sv
 rtl/hbu_sort4.sv
 rtl/hbu_window.sv
+rtl/hbu_dispatch_select.sv
 rtl/hbu_dispatch.sv
 rtl/hbu_readback.sv
 rtl/hbu_csr.sv

@@ -31,7 +31,6 @@ module hbu_dispatch #(
 
   localparam int ENTRIES   = 8;
   localparam int BANK_BITS = $clog2(NUM_BANKS);
-  localparam int CREDITS   = 4;
 
   // Balanced tree over pairs and quads of eight flags
   function automatic logic two_or_more(input logic [ENTRIES-1:0] flags);
@@ -51,269 +50,219 @@ module hbu_dispatch #(
   endfunction
 
   // ==========================================================================
-  // Entry state
+  // Selection copies
   // ==========================================================================
 
-  logic [ENTRIES-1:0] entry_valid;
-  logic [1:0]         entry_op    [ENTRIES];
-  logic [8:0]         entry_line  [ENTRIES];
-  logic [255:0]       entry_delta [ENTRIES];
+  // The master copy steers the control outputs, the clock gates and the op
+  // and line bits. Each slice of DELTA_SLICE delta bits is steered by a copy
+  // of its own, so that the late pick flags reach 64 payload bits and 64
+  // lane bits beside their registers instead of every bit of the buffer.
+  // The copies agree in every cycle on every register that is read. They
+  // stay apart in synthesis only because each copy's registers feed back on
+  // their own state, so a sequential merge of equal registers would fold
+  // them into one again.
+  localparam int SLICES      = 4;
+  localparam int DELTA_SLICE = 256 / SLICES;
+  localparam int CARE_BITS   = 8*8 + 8*8 + 8*3 + NUM_BANKS*4 + 8 + 4;
 
-  // Row i flags the entries older than entry i, and those of them in its bank
-  logic [ENTRIES-1:0] older      [ENTRIES];
-  logic [ENTRIES-1:0] bank_older [ENTRIES];
+  logic [ENTRIES-1:0] entry_clk;
 
-  logic [NUM_BANKS-1:0] entry_bank [ENTRIES];
+  logic [ENTRIES-1:0]               entry_valid;
+  logic [ENTRIES-1:0]               eligible;
+  logic [ENTRIES-1:0]               pick_first;
+  logic [ENTRIES-1:0]               pick_second;
+  logic                             send_first;
+  logic                             send_second;
+  logic [ENTRIES-1:0]               write_en;
+  logic [ENTRIES-1:0]               write_free;
+  logic [ENTRIES-1:0][3:0]          free_select;
+  logic [1:0][3:0]                  sent_select;
+  logic [1:0]                       sent_valid;
+  logic [ENTRIES-1:0][NUM_BANKS-1:0] entry_bank;
+  logic [ENTRIES-1:0][ENTRIES-1:0]  bank_older_valid;
+  logic [NUM_BANKS-1:0]             bank_taken;
+  logic [NUM_BANKS-1:0]             credit_spare;
+  logic                             credits_home;
+  logic [3:0]                       free_next;
+  logic [CARE_BITS-1:0]             care_state;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_bank_decode
-    assign entry_bank[i] = NUM_BANKS'(1) << entry_line[i][BANK_BITS-1:0];
+  hbu_dispatch_select #(.NUM_BANKS(NUM_BANKS)) u_select (
+    .clk              (clk),
+    .rst              (rst),
+    .entry_clk        (entry_clk),
+    .exit_valid       (exit_valid),
+    .exit_line        (exit_line),
+    .exit_push        (exit_push),
+    .crd_return       (crd_return),
+    .entry_valid      (entry_valid),
+    .eligible         (eligible),
+    .pick_first       (pick_first),
+    .pick_second      (pick_second),
+    .send_first       (send_first),
+    .send_second      (send_second),
+    .write_en         (write_en),
+    .write_free       (write_free),
+    .free_select      (free_select),
+    .sent_select      (sent_select),
+    .sent_valid       (sent_valid),
+    .entry_bank       (entry_bank),
+    .bank_older_valid (bank_older_valid),
+    .bank_taken       (bank_taken),
+    .credit_spare     (credit_spare),
+    .credits_home     (credits_home),
+    .free_next        (free_next),
+    .care_state       (care_state)
+  );
+
+  // Flags of the slice copies
+  logic [ENTRIES-1:0]      slice_valid       [SLICES];
+  logic [ENTRIES-1:0]      slice_pick_first  [SLICES];
+  logic [ENTRIES-1:0]      slice_pick_second [SLICES];
+  logic [ENTRIES-1:0][3:0] slice_free_select [SLICES];
+  logic [1:0][3:0]         slice_sent_select [SLICES];
+  logic [CARE_BITS-1:0]    slice_care_state  [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    hbu_dispatch_select #(.NUM_BANKS(NUM_BANKS)) u_select (
+      .clk              (clk),
+      .rst              (rst),
+      .entry_clk        (entry_clk),
+      .exit_valid       (exit_valid),
+      .exit_line        (exit_line),
+      .exit_push        (exit_push),
+      .crd_return       (crd_return),
+      .entry_valid      (slice_valid[s]),
+      .eligible         (),
+      .pick_first       (slice_pick_first[s]),
+      .pick_second      (slice_pick_second[s]),
+      .send_first       (),
+      .send_second      (),
+      .write_en         (),
+      .write_free       (),
+      .free_select      (slice_free_select[s]),
+      .sent_select      (slice_sent_select[s]),
+      .sent_valid       (),
+      .entry_bank       (),
+      .bank_older_valid (),
+      .bank_taken       (),
+      .credit_spare     (),
+      .credits_home     (),
+      .free_next        (),
+      .care_state       (slice_care_state[s])
+    );
   end
 
   // ==========================================================================
-  // Selection
+  // Payload
   // ==========================================================================
 
-  // Only the oldest entry of each bank is eligible. Two entries of one line
-  // are in one bank, so this keeps them in order, and the two lanes always
-  // go to different banks.
-  logic [NUM_BANKS-1:0] credit_ok;
-  logic [ENTRIES-1:0]   eligible;
-  logic [ENTRIES-1:0]   pick_first;
-  logic [ENTRIES-1:0]   pick_second;
-  logic [ENTRIES-1:0]   sent;
-  logic                 send_first;
-  logic                 send_second;
+  // Op and line bits follow the master copy, and each delta slice its own.
+  // Sources of an entry written at this edge: a free entry takes its exit
+  // slot, a sent entry the slot after the free ones, and a held entry keeps
+  // its payload.
+  localparam int HEAD = 11;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_select
-    logic               is_head;
-    logic [ENTRIES-1:0] older_eligible;
+  logic [1:0]   entry_op    [ENTRIES];
+  logic [8:0]   entry_line  [ENTRIES];
+  logic [255:0] entry_delta [ENTRIES];
 
-    assign is_head        = entry_valid[i] & ~|(bank_older[i] & entry_valid);
-    assign eligible[i]    = is_head & |(entry_bank[i] & credit_ok);
-    assign older_eligible = older[i] & eligible;
-    assign pick_first[i]  = eligible[i] & ~|older_eligible;
-    assign pick_second[i] = eligible[i] & |older_eligible & ~two_or_more(older_eligible);
+  logic [HEAD-1:0] exit_head [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_exit_head
+    assign exit_head[p] = {exit_op[2*p +: 2], exit_line[9*p +: 9]};
   end
 
-  assign send_first  = |eligible;
-  assign send_second = two_or_more(eligible);
-  assign sent        = pick_first | pick_second;
-
-  // ==========================================================================
-  // Allocation
-  // ==========================================================================
-
-  // Exit positions fill the free entries in index order first, then the
-  // entries sent at this edge, the first pick before the second. buf_free
-  // promises only sends that are certain, so those entries always exist.
-  logic [3:0]   free_count;
-  logic [2:0]   free_rank  [ENTRIES];
-  logic [1:0]   sent_op    [2];
-  logic [8:0]   sent_line  [2];
-  logic [255:0] sent_delta [2];
-  logic [1:0]   sent_valid;
-
-  always_comb begin
-    logic [2:0] free_seen;
-    free_seen = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      free_rank[j] = free_seen;
-      free_seen    = free_seen + {2'd0, ~entry_valid[j]};
+  // One part of the payload steered by one set of flags
+  function automatic logic [DELTA_SLICE-1:0] slice_write(
+    input logic [DELTA_SLICE-1:0] held,
+    input logic [DELTA_SLICE-1:0] slot [4],
+    input logic                   valid,
+    input logic [3:0]             free_sel,
+    input logic [1:0][3:0]        sent_sel,
+    input logic                   first,
+    input logic                   second
+  );
+    logic [DELTA_SLICE-1:0] early;
+    logic [DELTA_SLICE-1:0] sent [2];
+    early = held & {DELTA_SLICE{valid}};
+    for (int p = 0; p < 4; p++) begin
+      early = early | (slot[p] & {DELTA_SLICE{~valid & free_sel[p]}});
     end
-  end
-
-  // Free entry count
-  // The count steers the sources of the sent entries across the whole
-  // payload, so it is registered from the next-state count instead of
-  // being added up from the valid flags.
-  logic [3:0] free_next;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_count <= 4'(ENTRIES);
-    end else begin
-      free_count <= free_next;
-    end
-  end
-
-  // Sources for the entries sent at this edge
-  always_comb begin
     for (int q = 0; q < 2; q++) begin
-      sent_valid[q] = 1'b0;
-      sent_op[q]    = '0;
-      sent_line[q]  = '0;
-      sent_delta[q] = '0;
+      sent[q] = '0;
       for (int p = 0; p < 4; p++) begin
-        if (free_count == 4'(p - q)) begin
-          sent_valid[q] = exit_valid[p];
-          sent_op[q]    = exit_op[2*p +: 2];
-          sent_line[q]  = exit_line[9*p +: 9];
-          sent_delta[q] = exit_delta[256*p +: 256];
-        end
+        sent[q] = sent[q] | (slot[p] & {DELTA_SLICE{sent_sel[q][p]}});
       end
     end
-  end
+    // The pick flags arrive late, so they steer only the last level
+    return (sent[0] & {DELTA_SLICE{first}})
+         | (sent[1] & {DELTA_SLICE{second}})
+         | (early & {DELTA_SLICE{~(first | second)}});
+  endfunction
 
-  // Payload of each exit slot
-  localparam int PAYLOAD = 267;
+  function automatic logic [HEAD-1:0] head_write(
+    input logic [HEAD-1:0] held,
+    input logic [HEAD-1:0] slot [4],
+    input logic            valid,
+    input logic [3:0]      free_sel,
+    input logic [1:0][3:0] sent_sel,
+    input logic            first,
+    input logic            second
+  );
+    logic [HEAD-1:0] early;
+    logic [HEAD-1:0] sent [2];
+    early = held & {HEAD{valid}};
+    for (int p = 0; p < 4; p++) begin
+      early = early | (slot[p] & {HEAD{~valid & free_sel[p]}});
+    end
+    for (int q = 0; q < 2; q++) begin
+      sent[q] = '0;
+      for (int p = 0; p < 4; p++) begin
+        sent[q] = sent[q] | (slot[p] & {HEAD{sent_sel[q][p]}});
+      end
+    end
+    return (sent[0] & {HEAD{first}})
+         | (sent[1] & {HEAD{second}})
+         | (early & {HEAD{~(first | second)}});
+  endfunction
 
-  logic [PAYLOAD-1:0] exit_payload [4];
-  logic [PAYLOAD-1:0] sent_payload [2];
-
-  for (genvar p = 0; p < 4; p++) begin : g_exit_payload
-    assign exit_payload[p] = {exit_op[2*p +: 2], exit_line[9*p +: 9], exit_delta[256*p +: 256]};
-  end
-
-  for (genvar q = 0; q < 2; q++) begin : g_sent_payload
-    assign sent_payload[q] = {sent_op[q], sent_line[q], sent_delta[q]};
-  end
-
-  logic [ENTRIES-1:0] write_en;
-  logic [ENTRIES-1:0] write_free;
-  logic [ENTRIES-1:0] write_first;
-  logic [ENTRIES-1:0] write_second;
   logic [ENTRIES-1:0] gate_en;
-  logic [PAYLOAD-1:0] write_payload [ENTRIES];
-  logic [8:0]         free_line     [ENTRIES];
 
-  for (genvar j = 0; j < ENTRIES; j++) begin : g_write
-    logic               free_valid;
-    logic [3:0]         free_select;
-    logic [PAYLOAD-1:0] payload_q;
-    logic [PAYLOAD-1:0] early_payload;
-    logic               keep;
-
-    always_comb begin
-      free_valid   = 1'b0;
-      free_line[j] = '0;
-      for (int p = 0; p < 4; p++) begin
-        free_select[p] = free_rank[j] == 3'(p);
-        if (free_select[p]) begin
-          free_valid   = exit_valid[p];
-          free_line[j] = exit_line[9*p +: 9];
-        end
-      end
-    end
-
-    assign write_free[j]   = exit_push & ~entry_valid[j] & free_valid;
-    assign write_first[j]  = exit_push & pick_first[j] & sent_valid[0];
-    assign write_second[j] = exit_push & pick_second[j] & sent_valid[1];
-    assign write_en[j]     = write_free[j] | write_first[j] | write_second[j];
-
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     // The payload clock opens for a free or eligible entry whenever exits
     // are waiting, ahead of the stall and the pick flags. An entry clocked
     // without a write is either free after the edge, where its payload is
-    // never read, or valid and not sent, where the payload is held below.
-    assign gate_en[j] = |exit_valid & (~entry_valid[j] | eligible[j]);
+    // never read, or valid and not sent, where the payload is held.
+    assign gate_en[i] = |exit_valid & (~entry_valid[i] | eligible[i]);
 
-    // Held or free-slot payload, selected from registers alone
-    always_comb begin
-      early_payload = payload_q & {PAYLOAD{entry_valid[j]}};
-      for (int p = 0; p < 4; p++) begin
-        early_payload = early_payload | (exit_payload[p] & {PAYLOAD{~entry_valid[j] & free_select[p]}});
-      end
-    end
-
-    // The pick flags arrive late, so they steer only the last level
-    assign keep             = ~(pick_first[j] | pick_second[j]);
-    assign write_payload[j] = (sent_payload[0] & {PAYLOAD{pick_first[j]}})
-                            | (sent_payload[1] & {PAYLOAD{pick_second[j]}})
-                            | (early_payload & {PAYLOAD{keep}});
-
-    assign payload_q = {entry_op[j], entry_line[j], entry_delta[j]};
-  end
-
-  // ==========================================================================
-  // Entry update
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= (entry_valid & ~sent) | write_en;
-    end
-  end
-
-  // New entries are older in the order: free entries by index, first pick,
-  // second pick. Bank matches are formed for every source ahead of the late
-  // pick flags.
-  logic sent_same_bank;
-
-  assign sent_same_bank = sent_line[0][BANK_BITS-1:0] == sent_line[1][BANK_BITS-1:0];
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic               entry_clk;
-    logic [ENTRIES-1:0] new_older;
-    logic [ENTRIES-1:0] new_bank_older;
-
-    for (genvar j = 0; j < ENTRIES; j++) begin : g_pair
-      logic free_free_bank;
-      logic free_sent0_bank;
-      logic free_sent1_bank;
-      logic held_free_bank;
-      logic held_sent0_bank;
-      logic held_sent1_bank;
-      logic older_j;
-      logic bank_j;
-
-      assign free_free_bank  = free_line[j][BANK_BITS-1:0] == free_line[i][BANK_BITS-1:0];
-      assign free_sent0_bank = free_line[j][BANK_BITS-1:0] == sent_line[0][BANK_BITS-1:0];
-      assign free_sent1_bank = free_line[j][BANK_BITS-1:0] == sent_line[1][BANK_BITS-1:0];
-      assign held_free_bank  = entry_line[j][BANK_BITS-1:0] == free_line[i][BANK_BITS-1:0];
-      assign held_sent0_bank = entry_line[j][BANK_BITS-1:0] == sent_line[0][BANK_BITS-1:0];
-      assign held_sent1_bank = entry_line[j][BANK_BITS-1:0] == sent_line[1][BANK_BITS-1:0];
-
-      // Entry j ahead of a new entry i
-      always_comb begin
-        if (write_free[i]) begin
-          older_j = ~write_en[j] | (write_free[j] & (j < i));
-          bank_j  = write_free[j] ? free_free_bank : held_free_bank;
-        end else if (write_second[i]) begin
-          older_j = ~write_second[j];
-          bank_j  = write_free[j] ? free_sent1_bank
-                  : write_first[j] ? sent_same_bank
-                  : held_sent1_bank;
-        end else begin
-          older_j = ~write_en[j] | write_free[j];
-          bank_j  = write_free[j] ? free_sent0_bank : held_sent0_bank;
-        end
-      end
-
-      assign new_older[j]      = older_j;
-      assign new_bank_older[j] = older_j & bank_j;
-    end
-
-    // Age order
-    always_ff @(posedge clk) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j == i) begin
-          older[i][j]      <= 1'b0;
-          bank_older[i][j] <= 1'b0;
-        end else if (write_en[i]) begin
-          older[i][j]      <= new_older[j];
-          bank_older[i][j] <= new_bank_older[j];
-        end else if (write_en[j]) begin
-          older[i][j]      <= 1'b0;
-          bank_older[i][j] <= 1'b0;
-        end
-      end
-    end
-
-    // Payload
     hbu_icg u_entry_gate (
       .clk     (clk),
       .en      (gate_en[i]),
       .test_en (scan_en),
-      .gclk    (entry_clk)
+      .gclk    (entry_clk[i])
     );
 
     logic [1:0]   op_q;
     logic [8:0]   line_q;
     logic [255:0] delta_q;
 
-    always_ff @(posedge entry_clk) begin
-      {op_q, line_q, delta_q} <= write_payload[i];
+    always_ff @(posedge entry_clk[i]) begin
+      {op_q, line_q} <= head_write({op_q, line_q}, exit_head, entry_valid[i], free_select[i],
+                                   sent_select, pick_first[i], pick_second[i]);
+    end
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_delta
+      logic [DELTA_SLICE-1:0] slot [4];
+
+      for (genvar p = 0; p < 4; p++) begin : g_slot
+        assign slot[p] = exit_delta[256*p + DELTA_SLICE*s +: DELTA_SLICE];
+      end
+
+      always_ff @(posedge entry_clk[i]) begin
+        delta_q[DELTA_SLICE*s +: DELTA_SLICE] <= slice_write(delta_q[DELTA_SLICE*s +: DELTA_SLICE], slot,
+            slice_valid[s][i], slice_free_select[s][i], slice_sent_select[s],
+            slice_pick_first[s][i], slice_pick_second[s][i]);
+      end
     end
 
     assign entry_op[i]    = op_q;
@@ -343,10 +292,14 @@ module hbu_dispatch #(
     for (int i = 0; i < ENTRIES; i++) begin
       first_op     = first_op | (entry_op[i] & {2{pick_first[i]}});
       first_line   = first_line | (entry_line[i] & {9{pick_first[i]}});
-      first_delta  = first_delta | (entry_delta[i] & {256{pick_first[i]}});
       second_op    = second_op | (entry_op[i] & {2{pick_second[i]}});
       second_line  = second_line | (entry_line[i] & {9{pick_second[i]}});
-      second_delta = second_delta | (entry_delta[i] & {256{pick_second[i]}});
+      for (int s = 0; s < SLICES; s++) begin
+        first_delta[DELTA_SLICE*s +: DELTA_SLICE]  = first_delta[DELTA_SLICE*s +: DELTA_SLICE]
+            | (entry_delta[i][DELTA_SLICE*s +: DELTA_SLICE] & {DELTA_SLICE{slice_pick_first[s][i]}});
+        second_delta[DELTA_SLICE*s +: DELTA_SLICE] = second_delta[DELTA_SLICE*s +: DELTA_SLICE]
+            | (entry_delta[i][DELTA_SLICE*s +: DELTA_SLICE] & {DELTA_SLICE{slice_pick_second[s][i]}});
+      end
     end
   end
 
@@ -411,52 +364,6 @@ module hbu_dispatch #(
   end
 
   // ==========================================================================
-  // Credits
-  // ==========================================================================
-
-  logic [2:0]           credit [NUM_BANKS];
-  logic [NUM_BANKS-1:0] credit_spare;
-  logic [NUM_BANKS-1:0] bank_taken;
-  logic                 credits_home;
-
-  always_comb begin
-    bank_taken = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      bank_taken = bank_taken | (entry_bank[i] & {NUM_BANKS{sent[i]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (rst) begin
-        credit[b] <= 3'(CREDITS);
-      end else begin
-        credit[b] <= credit[b] - 3'(bank_taken[b]) + 3'(crd_return[b]);
-      end
-    end
-  end
-
-  always_comb begin
-    credits_home = 1'b1;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      credit_spare[b] = credit[b] >= 3'd2;
-      credits_home = credits_home & (credit[b] == 3'(CREDITS));
-    end
-  end
-
-  // Credit flags
-  // The selection starts from these flags, so they are registered beside
-  // the counts instead of being decoded from them. A bank keeps a credit
-  // after a return, with two or more, or with one that is not taken.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_ok <= '1;
-    end else begin
-      credit_ok <= crd_return | credit_spare | (credit_ok & ~bank_taken);
-    end
-  end
-
-  // ==========================================================================
   // Free count
   // ==========================================================================
 
@@ -469,13 +376,12 @@ module hbu_dispatch #(
   logic [3:0]         eligible_count;
   logic [3:0]         successor_count;
   logic [1:0]         sure_sends;
-  logic [2:0]         push_count;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_successor
     logic [ENTRIES-1:0] ahead;
     logic               credits_two;
 
-    assign ahead        = bank_older[i] & entry_valid;
+    assign ahead        = bank_older_valid[i];
     assign credits_two  = |(entry_bank[i] & credit_spare);
     assign successor[i] = entry_valid[i] & |ahead & ~two_or_more(ahead) & credits_two;
   end
@@ -500,10 +406,6 @@ module hbu_dispatch #(
       sure_sends = (successor_count >= 4'd2) ? 2'd2 : 2'(successor_count);
     end
   end
-
-  assign push_count = exit_push ? 3'(exit_valid[0]) + 3'(exit_valid[1]) + 3'(exit_valid[2])
-                                  + 3'(exit_valid[3]) : 3'd0;
-  assign free_next  = free_count + 4'(send_first) + 4'(send_second) - 4'(push_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -137,6 +137,51 @@ module hbu_window_hold_check (
 endmodule
 
 // ============================================================================
+// Dispatch: selection copies
+// ============================================================================
+
+// The master selection copy and each slice's copy see the same inputs, so
+// their flags and every register that a later cycle reads must agree in
+// every cycle out of reset. A copy that parts from the master would steer
+// its delta slice from other entries than the op and line bits.
+module hbu_dispatch_copy_check #(
+  parameter int SLICES    = 4,
+  parameter int CARE_BITS = 196
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic [7:0]           entry_valid,
+  input logic [7:0]           pick_first,
+  input logic [7:0]           pick_second,
+  input logic [7:0][3:0]      free_select,
+  input logic [1:0][3:0]      sent_select,
+  input logic [CARE_BITS-1:0] care_state,
+  input logic [7:0]           slice_valid       [SLICES],
+  input logic [7:0]           slice_pick_first  [SLICES],
+  input logic [7:0]           slice_pick_second [SLICES],
+  input logic [7:0][3:0]      slice_free_select [SLICES],
+  input logic [1:0][3:0]      slice_sent_select [SLICES],
+  input logic [CARE_BITS-1:0] slice_care_state  [SLICES]
+);
+
+  always @(posedge clk) begin
+    if (rst === 1'b0) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_care_state[s] !== care_state)
+          hbu_tb.error($sformatf("dispatch_copy_state: slice %0d copy holds %h, master %h",
+                                 s, slice_care_state[s], care_state));
+        if ({slice_valid[s], slice_pick_first[s], slice_pick_second[s], slice_free_select[s], slice_sent_select[s]}
+            !== {entry_valid, pick_first, pick_second, free_select, sent_select})
+          hbu_tb.error($sformatf("dispatch_copy_flags: slice %0d copy valid %b first %b second %b, master %b %b %b",
+                                 s, slice_valid[s], slice_pick_first[s], slice_pick_second[s],
+                                 entry_valid, pick_first, pick_second));
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -163,6 +208,26 @@ bind hbu_dispatch hbu_dispatch_hold_check #(
   .dsp1_op     (dsp1_op),
   .dsp1_line   (dsp1_line),
   .dsp1_delta  (dsp1_delta)
+);
+
+bind hbu_dispatch hbu_dispatch_copy_check #(
+  .SLICES    (SLICES),
+  .CARE_BITS (CARE_BITS)
+) u_copy_check (
+  .clk               (clk),
+  .rst               (rst),
+  .entry_valid       (entry_valid),
+  .pick_first        (pick_first),
+  .pick_second       (pick_second),
+  .free_select       (free_select),
+  .sent_select       (sent_select),
+  .care_state        (care_state),
+  .slice_valid       (slice_valid),
+  .slice_pick_first  (slice_pick_first),
+  .slice_pick_second (slice_pick_second),
+  .slice_free_select (slice_free_select),
+  .slice_sent_select (slice_sent_select),
+  .slice_care_state  (slice_care_state)
 );
 
 bind hbu_window hbu_window_hold_check u_hold_check (

@@ -41,7 +41,7 @@ run_again() {
   fi
 }
 
-run_bench tb_dispatch rtl/hbu_icg.sv rtl/hbu_dispatch.sv
+run_bench tb_dispatch rtl/hbu_icg.sv rtl/hbu_dispatch_select.sv rtl/hbu_dispatch.sv
 run_again tb_dispatch "+credit_lag=2 +seed=7"
 run_bench tb_csr      rtl/hbu_csr.sv
 run_bench tb_clkrst   rtl/hbu_icg.sv rtl/hbu_reset_sync.sv rtl/hbu_clkrst.sv
