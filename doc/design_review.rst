@@ -570,3 +570,65 @@ said that the copies hold the same state in every cycle, which is untrue
 for the unread registers of free entries and after shift, and were
 corrected. Whether the slices spread and the pick flags arrive in time is
 shown by the runs, not by the review.
+
+7 Review of the spine registers of the outer pairs
+==================================================
+
+The spine registers of edge 8 on the outer pairs (plan, section 1.2) add a
+pipeline stage after the RTL freeze and were reviewed by a reviewer who had
+no part in them, from the requirements, the plan and the change
+(runs/hbu_top-spine-1.patch). The change was tried in run sel-2 and not
+adopted, because the run to the registers stayed in one cycle and M6
+overflowed (run record of the selection copies, section 5).
+The reviewer ran the top testbench with the bound checks and a check file
+of its own (credits plus transfers in flight per bank, full queues, spine
+payload and valid, ``drained`` and ``clr_start`` with a transfer in a spine
+register) over 58 runs, the bank model with the spine register and the
+four-state reset check; all passed. The cases worked are listed below.
+
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| No.  | Case                                       | Severity | Result                                                 | Covered by                       |
++======+============================================+==========+========================================================+==================================+
+| 1    | Credits while a transfer is in a spine     | none     | A credit taken at edge 100 comes home at 106 (seven    | reviewer's credit check, 58      |
+|      | register, and the bank queue.              |          | cycles, as planned); credits and transfers in flight   | runs; hbu_bank_pipe with the     |
+|      |                                            |          | stay at four in every cycle, so no queue overflows.    | spine register (859,347 states)  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 2    | Updates of a line, then its READ, to an    | none     | Only the oldest entry of a bank is sent, and both take | top testbench (5,160 such cases  |
+|      | outer bank; readbacks of two banks.        |          | the same extra edge. Only one readback is outstanding, | in the reviewer's runs)          |
+|      |                                            |          | and the merge counts arrivals, with no fixed latency.  |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 3    | Drained, idle, clear and flush with a      | low      | Held low by ``credits_home`` alone, since the bank's   | bound check spine_drained, seen  |
+|      | transfer in a spine register.              |          | ``bank_idle`` was registered before the transfer       | failing with ``credits_home``    |
+|      |                                            |          | arrived. The top testbench did not notice the loss of  | taken out of ``dispatch_empty``  |
+|      |                                            |          | that term, so a bound check was added, and the plan's  | (commands, edge 4,974)           |
+|      |                                            |          | model finding on ``bank_idle`` was corrected.          |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 4    | Core reset with a transfer in a spine      | none     | Cleared one edge after ``core_rst``; the clear after   | top testbench (resets, 26 resets |
+|      | register or a lane.                        |          | reset zeroes every line, and no transfer reaches a     | with a spine transfer held);     |
+|      |                                            |          | bank still in reset.                                   | four-state reset check           |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 5    | Clock gates of the spine lanes.            | none     | The enable is exact (a send to either bank of the      | reviewer's payload check, seen   |
+|      |                                            |          | pair), and a bank reads a lane only when it captures.  | failing on an enable for one     |
+|      |                                            |          | Scan shift was not simulated.                          | bank only                        |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 6    | Throughput and latency.                    | low      | Uniform bins over eight seeds: 2,016 to 2,022 atomics  | top testbench (uniform, seeds 1  |
+|      |                                            |          | per 1,000 cycles (mean 2,020.0) against 2,020 to       | to 8; workload)                  |
+|      |                                            |          | 2,025 (mean 2,022.3) before; image 4,000; bin write    |                                  |
+|      |                                            |          | latency 12 cycles against 11, limit 13.                |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 7    | Setup gain and the gates' enable path.     | risk     | The run from the centre column to the pair stays in    | run sel-2 global route: the      |
+|      |                                            |          | one cycle, and the spine registers are not placed at   | lanes miss at the spine          |
+|      |                                            |          | the pair taps by any constraint. The enable from the   | registers by 308.8 ps at SS      |
+|      |                                            |          | valid registers runs the same distance into a clock    |                                  |
+|      |                                            |          | gate whose clock is early.                             |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 8    | Hold at the outer bank ports.              | risk     | A long, hold-safe path becomes a short one from a top  | not run                          |
+|      |                                            |          | register to a bank pin.                                |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 9    | NUM_BANKS = 4.                             | low      | The top does not build at four banks before or after   | lint at NUM_BANKS = 4            |
+|      |                                            |          | the change (its eight bank instances are written out), |                                  |
+|      |                                            |          | so the outer-pair choice is not exercised.             |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+
+The review found no functional fault; case 3 was a gap in the testbench,
+which the patch closes with a bound check.

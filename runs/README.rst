@@ -115,6 +115,12 @@ own-checks-7         4263804     final    -529.1     -1,066,361  -14.1 FF    \- 
 eco-10               e4fd2da     eco      -378.8     -470,120    -5.8 FF     \-          0        \-            hbu_top-eco.rst
 eco-10-signoff       e4fd2da     final    -378.8     -469,900    -17.1 all   \-          0        11,133        eco-10-signoff.txt
 own-checks-8         e4fd2da     final    -378.8     -603,140    -0.6 FF     \-          \-       \-            own-checks.rst
+sel-1                9bd8218     grt      -486.3     -208,459    -15.8 FF    422         \-       \-            hbu_top-select.rst
+sel-1r               9bd8218     route    -601.0     -281,145    -21.2 FF    422         0        12,214        hbu_top-select.rst
+sel-1e               9bd8218     eco      -367.3     -227,338    -3.2 FF     \-          0        12,302        hbu_top-select.rst
+sel-2                9bd8218+    grt      -491.1     -237,136    -12.5 FF    3,485       \-       \-            hbu_top-select.rst
+sel-1-signoff        9bd8218     final    -367.3     -227,000    -3.2 FF     \-          0        12,302        sel-1-signoff.txt
+own-checks-9         9bd8218     final    -372.5     -468,642    -3.2 FF     \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -151,6 +157,16 @@ its figures are those after the repairs; eco-9's and eco-10's are after
 their own detailed route, whose DRC figure is the router's count after
 five passes (eco-9) and after ten, uncapped (eco-10).
 
+Runs sel-1, sel-1r and sel-1e are one build of commit 9bd8218 from
+synthesis: its global route, its detailed route (timing from the repair
+stage's extraction before any repair) and the repair stage after its own
+detailed route, eight passes to no violation. Run sel-2 carries
+runs/hbu_top-spine-1.patch, which was not adopted. Run sel-1-signoff is
+``signoff run`` on sel-1's final stage; its TNS is the sign-off's rounded
+227 ns. Run bank-signoff-15 is the bank's sign-off again at 9bd8218 on the
+bank of eco-10, since the bank's bench lists the changed dispatch file:
+SIGNOFF PASS, 29 checks.
+
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The
 overflow of top-place-6 is from a global route before the clock tree.
@@ -186,4 +202,6 @@ bank-signoff-14      42ae42b     4,000                         2,021
 rel-2                146b87f     4,000                         2,021
 bench-rtl-4          db93913     4,000                         2,021
 gatesim-1            daa3d6d     4,000                         2,021
+bench-rtl-5          9bd8218     4,000                         2,021
+bank-signoff-15      9bd8218     4,000                         2,021
 ===================  ==========  ============================  ==============================

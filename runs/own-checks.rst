@@ -420,3 +420,30 @@ at most 1.4 ps. The clock figures are those of cf-1u within a few ps,
 since the stage keeps the tree; the top's own registers spread 111.0 ps
 (505.6 to 616.6 ps), and the earliest sink is again an SRAM clock pin of
 bank 7 (458.5 ps).
+
+15 Runs on the selection copies
+===============================
+
+Run own-checks-9 is ``make own-checks`` (the checks as at commit 9bd8218)
+on the databases and sign-off outputs of run sel-1 (the top built from
+synthesis with the dispatch's selection copies, runs/hbu_top-select.rst).
+The bank is that of eco-10. The results are listed below.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Figures
+===============  ==============================  ======  ====================================================
+scan-check       bank final, top final           PASS    36 chains flushed, longest 2,218 flops
+clock-check      bank final, top final, SPEF     FAIL    core_clk 597.3 ps, skew 139.8 ps, R0 against MX 21.4
+                                                         ps, ctl_clk 434.5 ps
+flat-timing      both sign-off runs' outputs     FAIL    func SS setup -372.5 ps, func FF setup -104.5 ps and
+                                                         hold -3.2 ps, shift SS hold -3.3 ps, shift FF hold
+                                                         -3.2 ps
+figures-check    bank final, top final           PASS    SLVT 16.3% of 201,394 cells, hold cells 5.1%
+===============  ==============================  ======  ====================================================
+
+Every clock figure is closer to its limit than in own-checks-8 (616.6 ps,
+158.1 ps, 34.0 ps and 467.0 ps), and all four still miss. The earliest
+core_clk sink is an SRAM clock pin of bank 7 (457.5 ps) and the latest
+``buf_free[0]`` (597.3 ps). Setup at FF now misses on one path, the long
+net from ``clr_busy`` of bank 1, which also sets the worst setup path at SS
+(-367.3 ps in the unit's sign-off, -372.5 ps flat).

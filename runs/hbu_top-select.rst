@@ -1,0 +1,215 @@
+.. ============================================================================
+.. hbu_top-select.rst  Dispatch selection copies and the setup class
+.. ============================================================================
+
+========================================================
+Dispatch selection copies and the setup class (sel-1)
+========================================================
+
+1 Cause
+=======
+
+On the extracted layout of run eco-10 (sign-off, func mode, SS) 1,868 of
+the failing endpoints ran from ``u_dispatch.entry_valid`` to the exit
+buffer's ``entry_delta`` registers, and another 500 to ``entry_line``,
+``entry_op`` and the lane registers ``dsp0_delta`` and ``dsp1_delta``. The
+worst path, ``entry_valid[0]`` to ``entry_delta[2013]`` at -378.8 ps, splits
+as follows (report of the sign-off's timing step, times in ps):
+
+===========================================  ==========  ===========
+Part                                          From        Delay
+===========================================  ==========  ===========
+launch clock (west quarter, tap 1 leaf)       0           559.9
+clock to output and selection logic, 10       559.9       525.6
+cells to the pick flag (``_076163_``)
+pick flag to the payload, four buffers and    1,085.5     753.3
+two multiplexer cells
+capture clock (crossing node, entry gate)     0           494.8
+===========================================  ==========  ===========
+
+The selection logic itself sits on the spine at x = 262 to 284 um, about
+120 um west of the payload in the centre column. Its pick flags each drive
+the write multiplexers and the lane multiplexers of all 267 payload bits of
+an entry. In the distribution a BUFx2 drove 14 loads and 28.5 fF of wire in
+336.7 ps and the last multiplexer input waited 126.6 ps on its wire.
+Setup repair after routing (eco-10) took the worst of them from -486.8 to
+-217.9 ps on its own estimates, and sign-off read -378.8 ps.
+
+2 Change
+========
+
+Commit 9bd8218 holds the selection state in five copies of a new module,
+hbu_dispatch_select (plan, section 1.4): a master for the control outputs,
+the clock gates and the op and line bits, and one for each 64-bit slice of
+the delta payload. Each copy's pick flags reach 64 payload and 64 lane bits
+of each entry. The change is cycle-exact (design review, section 6); the
+top testbench's bound copy check compares every copy with the master in
+every cycle and was seen failing on a copy with one credit return held low.
+
+3 Run sel-1
+===========
+
+Run sel-1 built the top from synthesis with the flow of commit 9bd8218
+(the RTL comments were reworded after the netlist was built). Synthesis kept
+all 720 copy flops, and the top grew from 64,905 to 73,899 cells. The
+figures below are from global-route parasitics at SS and FF, read in a
+session per corner, against cf-1, the same global-route stage on the
+placement and tree of pin-1 before the change.
+
+===================================  ==================  ==================
+Figure                               cf-1                sel-1
+===================================  ==================  ==================
+overflow (gcell edges)               544                 422
+wirelength                           1,768,682 um        1,848,449 um
+bank clock ports                     281.3 to 284.5 ps   280.2 to 282.7 ps
+top registers (core_clk)             512.9 to 543.8 ps   465.1 to 563.9 ps
+setup at SS                          -423.4 ps           -486.3 ps
+setup TNS at SS                      -647,315 ps         -208,459 ps
+failing endpoints at SS              over 3,000          2,490
+entry_delta endpoints, worst         -423.4 ps           -147.5 ps
+setup at FF                          -48.7 ps            -98.0 ps
+hold at FF                           -21.6 ps            -15.8 ps
+===================================  ==================  ==================
+
+The exit buffer is no longer the worst class. The worst paths at SS are
+now single long nets from bank outputs with weak drivers: ``bank_idle`` of
+bank 2 to ``drained`` (-486.3 ps; an AND4x1 drives 40.7 fF at a 465.5 ps
+slew, since the stage has no repair on global-route parasitics), the credit
+returns of bank 5 to the credit registers of the slice copies (-444.0 ps,
+11 endpoints) and ``clr_busy`` of bank 1 (-395.8 ps). Slice 3's copy is
+clocked at 465.1 to 505.8 ps, up to 60 ps before the other top registers,
+which the tree stage left unpadded. The lanes into the outer pairs (-314.4
+ps into bank 6 and 7, -285.5 ps into bank 0 and 1), the readback data from
+bank 1 (-264.9 ps, 256 endpoints) and the copies' age registers from
+``exit_valid`` (-231.8 ps, about 550 endpoints) follow.
+
+4 Route and repair stage
+========================
+
+The detailed route of sel-1 (committed flow, 12 threads) reached no
+violation in its sixth pass, after 41 minutes:
+
+=====  ========  ========
+Pass   cf-1u     sel-1
+=====  ========  ========
+1      46,240    54,817
+2      6,876     7,523
+3      5,624     6,452
+4      108       254
+5      1         4
+6      0         0
+=====  ========  ========
+
+The repair stage then read the routed layout on its own extraction
+(FLW-1061 lines), repaired slew, setup and hold, and routed 21,458 nets
+again in eight passes (39 minutes) to no violation and no antenna net:
+
+===================================  ==================  ==================
+Figure, repair stage's extraction    eco-10              sel-1
+===================================  ==================  ==================
+routed, setup at SS                  -529.1 ps           -601.0 ps
+routed, setup TNS at SS              -927,913 ps         -281,145 ps
+after repairs, estimated, SS         -217.9 ps           -211.3 ps
+rerouted, setup at SS                -378.8 ps           -367.3 ps
+rerouted, setup TNS at SS            -470,120 ps         -227,338 ps
+rerouted, hold at FF                 -5.8 ps             -3.2 ps
+slew violations after                965                 1,338
+hold buffers, of cell area (um2)     1.8% of 11,132.6    1.6% of 12,301.5
+SLVT, share of cells                 12.4% of 75,198     13.5% of 84,306
+===================================  ==================  ==================
+
+Setup TNS halves against eco-10, while the worst path moves only by 11.5
+ps, since the few long nets from bank outputs are repaired on placement
+estimates and read about 150 ps worse once routed.
+
+5 Spine registers of the outer pairs (sel-2, not adopted)
+=========================================================
+
+The lanes into the outer pairs were the next class (-314.4 ps into banks 6
+and 7 on sel-1's global route). Run sel-2 added the plan's optional spine
+register of edge 8 on pairs 0 and 3 (runs/hbu_top-spine-1.patch on commit
+9bd8218: 1,064 flops behind two clock gates per pair, and a bound testbench
+check that the unit is never seen drained while a transfer is held there)
+and built the top from synthesis to the global route. A reviewer who had no
+part in the change worked it through (credits, order, drained and clear,
+resets, gates, throughput) and found no functional fault; the top testbench
+passed with uniform-bin figures of 2,016 to 2,022 atomics per 1,000 cycles
+over eight seeds (2,020 to 2,025 without), and the bin write latency became
+12 cycles. The drained check was added on the review's finding that only
+the credits cover a held transfer, and was seen failing with
+``credits_home`` taken out of ``dispatch_empty``.
+
+===================================  ==================  ==================
+Figure, global route                 sel-1               sel-2
+===================================  ==================  ==================
+overflow (gcell edges)               422                 3,485
+overflow on M6                       \-                  2,435
+wirelength                           1,848,449 um        1,935,508 um
+setup at SS                          -486.3 ps           -491.1 ps
+setup TNS at SS                      -208,459 ps         -237,136 ps
+failing endpoints at SS              2,490               2,464
+setup at FF                          -98.0 ps            -42.9 ps
+hold at FF                           -15.8 ps            -12.5 ps
+===================================  ==================  ==================
+
+The placer put the spine registers beside their banks (x = 12 to 192 um
+and 634 to 808 um), so the run from the centre column to them stays in one
+cycle: the lanes now miss at the spine registers (-308.8 ps) instead of at
+the bank pins, and the second set of lane nets over the outer pairs
+overflows M6. The paths into the outer banks left the list, but the window,
+readback and exit-buffer classes read worse on the more congested route.
+The change was not adopted. A register that splits the run would have to
+stand near its middle, about 160 um from the column, which the placer has
+no reason to choose.
+
+6 Sign-off and own checks
+=========================
+
+``signoff run signoff/hbu_top.toml`` on sel-1's final stage
+(runs/sel-1-signoff.txt) gives SIGNOFF FAIL with 25 checks passed, and
+``make own-checks`` on the same outputs is run own-checks-9
+(runs/own-checks.rst, section 15). The figures are listed beside those of
+eco-10.
+
+=============================  ==================  ==================
+Figure                         eco-10              sel-1
+=============================  ==================  ==================
+setup at SS                    -378.8 ps           -367.3 ps
+setup endpoints failing, SS    3,295               2,753
+setup TNS at SS                -469.9 ns           -227 ns
+setup at TT                    -123.1 ps           -188.3 ps
+setup at FF                    +11.3 ps            -101.3 ps
+readback outputs at SS         -50.9 ps            -172.1 ps
+hold at FF                     -2.2 ps             -3.2 ps
+removal in shift at FF         -17.1 ps            met
+readback port skew, SS         61.9 ps             42.3 ps
+clock slew over 60 ps, TT      none                2 pins
+pins over slew limit, SS       960                 1,306
+pins over capacitance limit    0                   1
+routing, DRC, LVS              clean               clean
+static IR drop, VDD            1.341%              1.343%
+cell area (top)                11,133 um2          12,302 um2
+core_clk insertion, flat       616.6 ps            597.3 ps
+core_clk skew, flat            158.1 ps            139.8 ps
+R0 against MX                  34.0 ps             21.4 ps
+ctl_clk insertion              467.0 ps            434.5 ps
+=============================  ==================  ==================
+
+The selection copies took the exit buffer out of the worst class, halved
+the setup TNS and cleared the readback port skew, and every flat clock
+figure moved towards its limit. The worst paths at every corner are now
+single long nets from bank outputs (``clr_busy`` of bank 1 to
+``banks_clr_busy``, -367.3 ps at SS and -101.3 ps at FF), which the repair
+stage buffers on placement estimates; the readback outputs got worse
+(``rb_data[115]``). The levels and rebuilt checks failed on files the run
+found stale and passed in a run of their own afterwards; the record check
+fails on the figures that moved since the release.
+
+7 Not run
+=========
+
+No ``make signoff`` from an empty build folder was run at 9bd8218; sel-1
+took the bank's final stage and views of eco-10 (equal to the release's).
+Run sel-2 was judged at the global route only. The cause of the clock
+slew at ``u_window.fold_fresh[2]`` and of the later readback outputs was
+not traced.

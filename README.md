@@ -49,11 +49,11 @@ macros are estimates.
 
 ## After release 1.0
 
-Five changes and one finding followed the release. No change has been
-through a `make signoff` from an empty build folder yet; the runs named
-below each start from a saved stage of an earlier run. The latest unit
-figures are those of run eco-10 (commit e4fd2da from the global route on,
-on the placement and tree of run pin-1).
+Six changes, one finding and one trial that was not adopted followed the
+release. No change has been through a `make signoff` from an empty build
+folder yet; the runs named below each start from a saved stage of an
+earlier run. The latest unit figures are those of run sel-1 (commit
+9bd8218, the top built from synthesis on the bank of the release).
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -118,8 +118,40 @@ on the placement and tree of run pin-1).
   banks' M5 obstruction it keeps half the layer for vias that cannot land
   there (runs/hbu_top-routing.rst, section 1). The router offers no
   setting for it; it is one cause of the spine nets' detours.
+- The exit buffer's selection state is now held in five copies, a master
+  and one for each 64-bit slice of the delta payload (commit 9bd8218; plan,
+  section 1.4), so that each slice's pick flags come from registers beside
+  its bits instead of one set spread over all 2,048 (review finding R1).
+  The change is cycle-exact: the top testbench, coverage and mutants pass
+  as before, a bound check compares every copy with the master in every
+  cycle, and a review worked it through (doc/design_review.rst, section
+  6). Run sel-1 built the top from synthesis with it
+  (runs/hbu_top-select.rst). Its sign-off (runs/sel-1-signoff.txt) is
+  SIGNOFF FAIL with 25 checks passed: routing, DRC and LVS clean; setup
+  -367.3 ps at SS on 2,753 endpoints (TNS 227 ns against 470 ns in
+  eco-10), -188.3 ps at TT and -101.3 ps at FF, the worst at every corner
+  being one long net from a bank output (`clr_busy` of bank 1); the exit
+  buffer's endpoints at -200.2 ps instead of -378.8 ps; hold -3.2 ps at
+  FF; the readback port skew within its limit at 42.3 ps; readback outputs
+  -172.1 ps at SS; 1,306 pins over the slew limit and one over its
+  capacitance limit at SS; two clock pins over the clock slew limit at TT.
+  Its levels and rebuilt checks failed on files that the run found stale
+  and passed in a run of their own once the bank was signed off again at
+  9bd8218 (SIGNOFF PASS, 29 checks) and the feed point list was built; its
+  record check fails on figures that moved. The own checks on it
+  (own-checks-9, runs/own-checks.rst, section 15) pass scan and the cell
+  figures (201,394 cells, SLVT 16.3%, hold cells 5.1%) and fail flat timing
+  (-372.5 ps at SS, -3.3 ps hold) and the clock figures, each closer to its
+  limit than before: core_clk 597.3 ps, skew 139.8 ps, R0 against MX 21.4
+  ps, ctl_clk 434.5 ps.
+- Spine registers on the outer pairs, the plan's optional edge 8, were
+  tried (run sel-2, runs/hbu_top-spine-1.patch, doc/design_review.rst,
+  section 7) and not adopted. The placer put them beside their banks, so
+  the run from the centre column still took one cycle and now missed at
+  the registers, and the second set of lane nets overflowed M6 (3,485
+  gcell edges against 422).
 
-![Unit, final layout of run eco-10 (clock routed first, route until clean, repair stage)](runs/hbu_top-eco-10.png)
+![Unit, final layout of run sel-1 (selection copies, clock routed first, route until clean, repair stage)](runs/hbu_top-sel-1.png)
 
 ![Unit, congestion and router markers of run lay-1c](runs/hbu_top-lay-1c-congestion.png)
 
@@ -127,7 +159,7 @@ on the placement and tree of run pin-1).
 
 The table gives every target of the requirements against its measured
 result in release 1.0 (run rel-2); the unit's figures after the release
-(runs cf-1u and eco-10) are under "After release 1.0" and "Open items". Timing is at SS with 5% OCV for setup and at FF for hold, on
+(runs eco-10 and sel-1) are under "After release 1.0" and "Open items". Timing is at SS with 5% OCV for setup and at FF for hold, on
 extracted parasitics.
 
 | Target | Limit | Result | Run, commit |
@@ -218,20 +250,24 @@ Every open item also stands in signoff/pending, with its figure.
 
 - Top detailed routing, DRC and LVS are clean on run cf-1u (clock routed
   first, route uncapped): 0 router violations, 0 DRC markers, 0 LVS shorts
-  (runs/hbu_top-routing.rst, section 8). Not yet shown by a `make
-  signoff` from an empty build folder, and the release run still reads
-  62,881 violations.
-- Top setup and hold. On run eco-10 (with the repair stage) setup misses
-  by 378.8 ps at SS and 123.1 ps at TT (3,295 endpoints at SS, the dispatch
-  paths from `entry_valid` to the `entry_delta` registers in the centre
-  column) and passes at FF; hold misses by 2.2 ps at FF and the ctl_rst_n
-  synchronizer's removal by 17.1 ps in shift at FF. Without the stage
-  (cf-1u) setup read -529.1 ps and hold -14.1 ps. What limits setup is the length of the dispatch
-  and window nets across the spine, with detours over the banks where the
-  global router sees half of M6; a placement of the top by its data flow
-  (review finding R1) and a replicated select are not done. No repair runs
-  on the global route in the chain: there it recovers about 180 ps
-  (grt-repair-1) but does not end in bounded time.
+  (runs/hbu_top-routing.rst, section 8), and again on eco-10 and on sel-1,
+  whose top was built from synthesis. Not yet shown by a `make signoff`
+  from an empty build folder, and the release run still reads 62,881
+  violations.
+- Top setup and hold. On run sel-1 (selection copies, repair stage) setup
+  misses by 367.3 ps at SS, 188.3 ps at TT and 101.3 ps at FF (2,753
+  endpoints at SS) and hold by 3.2 ps at FF; the readback outputs miss by
+  172.1 ps at SS. The worst path at every corner is one long net from a
+  bank output (`clr_busy` of bank 1), and such nets are repaired on
+  placement estimates after routing and read about 150 ps worse once
+  routed. The next classes are the window's fold offsets (-304.6 ps), the
+  lanes into the outer banks (-290.4 ps), the readback data from the banks
+  (-220.6 ps) and the exit buffer (-200.2 ps). Spine registers on the
+  outer pairs did not help (sel-2), and a placement of the top by its data
+  flow (review finding R1) is not done. No repair runs on the global route
+  in the chain: there it recovers about 180 ps (grt-repair-1) but does not
+  end in bounded time. Before the copies (eco-10) setup read -378.8 ps at
+  SS and +11.3 ps at FF.
 - Top clock balance. The H-tree now runs over the south banks
   (runs/hbu_top-clock-tree.rst), which halved the hold buffers and brought
   the registers' spread on the global route from 269 to 133 ps, but the
@@ -249,11 +285,15 @@ Every open item also stands in signoff/pending, with its figure.
   ps on the global route (lay-1) and the readback port skew is 199.6 ps at
   SS (lay-1c). With the clock routed first (cf-1, cf-1u) the tree's nets
   run straight again and the readback port skew is 61.9 ps at SS (eco-10), still
-  over 50 ps on 5 of 812 registers. Flat on the output of the repair
-  stage (own-checks-8, runs/own-checks.rst, section 14) core_clk insertion
-  is 616.6 ps, skew 158.1 ps, R0 against MX 34.0 ps and ctl_clk 467.0 ps,
-  all over their limits (cf-1u: 619.2, 154.6, 28.1 and 471.3 ps); the
-  ctl_clk insertion rose since pin-1 (417.1 ps), cause not traced.
+  over 50 ps on 5 of 812 registers; on sel-1 it passes (42.3 ps). Flat on
+  sel-1 (own-checks-9, runs/own-checks.rst, section 15) core_clk
+  insertion is 597.3 ps, skew 139.8 ps, R0 against MX 21.4 ps and ctl_clk
+  434.5 ps, all still over their limits (eco-10: 616.6, 158.1, 34.0 and
+  467.0 ps); the ctl_clk insertion rose since pin-1 (417.1 ps), cause not
+  traced. The tree stage pads the leaf trees on placement estimates, and on
+  sel-1's global route the registers of one selection copy arrived up to
+  60 ps before the others. Two clock pins (`u_window.fold_fresh[2]`) are
+  over the clock slew limit at TT in sel-1, cause not traced.
 - The project's flat timing check timed shift mode wrongly in the release
   run: OpenSTA passes no rising edge through a clock gate whose test enable
   is held at 1, so 25,111 register clock pins had no rising arrival and the
@@ -265,6 +305,7 @@ Every open item also stands in signoff/pending, with its figure.
   e4fd2da and finishes on the clean route (eco-9, eco-10); it was run on
   saved stages only, not yet in a `make signoff` from an empty build
   folder. Its slew repair leaves 965 pins over the limit at SS on its own
-  extraction. On its output (eco-10) the flat timing check reads setup
-  -378.8 ps at SS and hold -0.6 ps at FF, -1.4 ps and -1.0 ps in shift
-  (own-checks-8).
+  extraction in eco-10 and 1,338 in sel-1, whose sign-off counts 1,306 and
+  one pin over its capacitance limit. On its output in sel-1 the flat
+  timing check reads setup -372.5 ps at SS, hold -3.2 ps at FF and -3.3 ps
+  in shift (own-checks-9).
