@@ -121,6 +121,7 @@ sel-1e               9bd8218     eco      -367.3     -227,338    -3.2 FF     \- 
 sel-2                9bd8218+    grt      -491.1     -237,136    -12.5 FF    3,485       \-       \-            hbu_top-select.rst
 sel-1-signoff        9bd8218     final    -367.3     -227,000    -3.2 FF     \-          0        12,302        sel-1-signoff.txt
 own-checks-9         9bd8218     final    -372.5     -468,642    -3.2 FF     \-          \-       \-            own-checks.rst
+sel-1e2              bc58155     eco      -314.6     -117,922    +0.7 FF     \-          0        12,312        hbu_top-select.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -165,7 +166,9 @@ runs/hbu_top-spine-1.patch, which was not adopted. Run sel-1-signoff is
 ``signoff run`` on sel-1's final stage; its TNS is the sign-off's rounded
 227 ns. Run bank-signoff-15 is the bank's sign-off again at 9bd8218 on the
 bank of eco-10, since the bank's bench lists the changed dispatch file:
-SIGNOFF PASS, 29 checks.
+SIGNOFF PASS, 29 checks. Run sel-1e2 is the repair stage run a second time
+by hand on sel-1e's output; its figures are the stage's own after its
+detailed route.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

@@ -205,11 +205,44 @@ stage buffers on placement estimates; the readback outputs got worse
 found stale and passed in a run of their own afterwards; the record check
 fails on the figures that moved since the release.
 
-7 Not run
+7 A second round of the repair stage
+====================================
+
+The repair stage repairs the nets it touches on placement estimates, and
+its own extraction after the reroute reads them about 150 ps worse. Run
+sel-1e2 ran the stage once more by hand (flow/hbu_top/route_eco.tcl of
+commit bc58155, 12 threads), with sel-1's repaired and rerouted database
+as its routed input, so that the second round starts from extracted
+parasitics of the first round's buffers. It resized 1,241 cells (1,205 of
+them to a faster flavour in place), added 25 buffers and 85 hold buffers,
+and routed 6,655 nets again to no violation in six passes (56,172, 5,070,
+2,911, 210, 18, 0; 28 minutes). The figures are the stage's own FLW-1061
+to FLW-1063 lines.
+
+===================================  ==================  ==================
+Figure, repair stage's extraction    sel-1 (round 1)     sel-1e2 (round 2)
+===================================  ==================  ==================
+setup at SS                          -367.3 ps           -314.6 ps
+setup TNS at SS                      -227,338 ps         -117,922 ps
+after repairs, estimated, SS         -211.3 ps           -175.1 ps
+hold at FF                           -3.2 ps             +0.7 ps
+slew violations                      1,338               1,276
+capacitance violations               1                   1
+hold buffers, of cell area (um2)     1.6% of 12,301.5    1.6% of 12,311.8
+SLVT, share of cells                 13.5% of 84,306     14.9% of 84,416
+===================================  ==================  ==================
+
+The second round gains 52.7 ps of setup, halves the TNS again and meets
+hold, so repairing on the first round's extraction is worth a place in the
+chain. It is not in the chain yet, and its output went through neither the
+final stage nor sign-off.
+
+8 Not run
 =========
 
 No ``make signoff`` from an empty build folder was run at 9bd8218; sel-1
 took the bank's final stage and views of eco-10 (equal to the release's).
-Run sel-2 was judged at the global route only. The cause of the clock
+Run sel-2 was judged at the global route only, and sel-1e2 at the repair
+stage's own extraction only. The cause of the clock
 slew at ``u_window.fold_fresh[2]`` and of the later readback outputs was
 not traced.

@@ -267,7 +267,12 @@ Every open item also stands in signoff/pending, with its figure.
   flow (review finding R1) is not done. No repair runs on the global route
   in the chain: there it recovers about 180 ps (grt-repair-1) but does not
   end in bounded time. Before the copies (eco-10) setup read -378.8 ps at
-  SS and +11.3 ps at FF.
+  SS and +11.3 ps at FF. The repair stage run a second time by hand on
+  sel-1's output (sel-1e2, runs/hbu_top-select.rst, section 7) took setup
+  at SS to -314.6 ps (TNS -118 ns) and hold at FF to +0.7 ps on its own
+  extraction, because it repairs the first round's nets on their extracted
+  wires; a second round is not yet in the chain, and its output was not
+  signed off.
 - Top clock balance. The H-tree now runs over the south banks
   (runs/hbu_top-clock-tree.rst), which halved the hold buffers and brought
   the registers' spread on the global route from 269 to 133 ps, but the
