@@ -103,10 +103,19 @@ build/hbu_top/route_eco.odb: NUM_CORES := $(TOP_ROUTE_CORES)
 build/hbu_top/route_eco.stamp: FORCE
 	@$(call stamp,flow/hbu_top/route_eco.tcl)
 
+# The stage runs in rounds, each on the result of the one before, for as
+# long as the stage asks for another (route_eco.tcl, section Rounds). Each
+# round keeps its log under its own name.
 build/hbu_top/route_eco.odb: build/hbu_top/route.odb build/hbu_top/route_eco.stamp
 	cp build/hbu_top/route.odb $(top_results)/5_route.odb
 	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
-	$(top_orfs) CORNERS="slow fast" RUN_SCRIPT=flow/hbu_top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco run
+	set -e; round=1; while :; do \
+		$(top_orfs) CORNERS="slow fast" ECO_ROUND=$$round RUN_SCRIPT=flow/hbu_top/route_eco.tcl \
+			RUN_LOG_NAME_STEM=5_4_route_eco_$$round run; \
+		cp $(top_results)/5_4_route_eco.odb $(top_results)/5_route.odb; \
+		test "$$(cat $(top_results)/5_4_route_eco.next)" = 1 || break; \
+		round=$$((round + 1)); \
+	done
 	cp $(top_results)/5_4_route_eco.odb $@
 
 build/hbu_top/final.stamp: FORCE

@@ -122,6 +122,9 @@ sel-2                9bd8218+    grt      -491.1     -237,136    -12.5 FF    3,4
 sel-1-signoff        9bd8218     final    -367.3     -227,000    -3.2 FF     \-          0        12,302        sel-1-signoff.txt
 own-checks-9         9bd8218     final    -372.5     -468,642    -3.2 FF     \-          \-       \-            own-checks.rst
 sel-1e2              bc58155     eco      -314.6     -117,922    +0.7 FF     \-          0        12,312        hbu_top-select.rst
+sel-1e3              bc58155     eco      -349.7     -90,189     -2.1 FF     \-          1,180    12,317        hbu_top-select.rst
+sel-1e2-signoff      bc58155     final    -314.6     -117,400    -1.0 FF     \-          0        12,312        sel-1e2-signoff.txt
+own-checks-10        bc58155     final    -346.5     -346,686    -3.3 SS     \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -168,7 +171,12 @@ runs/hbu_top-spine-1.patch, which was not adopted. Run sel-1-signoff is
 bank of eco-10, since the bank's bench lists the changed dispatch file:
 SIGNOFF PASS, 29 checks. Run sel-1e2 is the repair stage run a second time
 by hand on sel-1e's output; its figures are the stage's own after its
-detailed route.
+detailed route. Run sel-1e3 is the stage run a third time by hand on
+sel-1e2's output; its detailed route stalled at 1,180 violations. Run
+sel-1e2-signoff is ``signoff run`` on sel-1e2's final stage; its TNS is the
+sign-off's rounded 117.4 ns, and its hold is that of the scan input port.
+Run own-checks-10's hold figure is the removal check of the core reset
+synchronizer in shift mode at SS.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

@@ -237,7 +237,90 @@ hold, so repairing on the first round's extraction is worth a place in the
 chain. It is not in the chain yet, and its output went through neither the
 final stage nor sign-off.
 
-8 Not run
+8 Repair rounds in the chain, and sign-off of the second round
+==============================================================
+
+Run sel-1e3 ran the stage a third time by hand (route_eco.tcl of commit
+bc58155, 12 threads) on the output of sel-1e2. It resized 467 cells (435
+of them to a faster flavour in place), added 14 buffers and 27 hold
+buffers, and routed 3,756 nets again. The detailed route did not
+converge: 42,848, 4,934, 3,260, 1,420, 1,268, 1,185 violations in its
+first six passes, then 1,180 for the remaining 60 passes (shorts on M2 to
+M7, 27 minutes). Its own extraction after the reroute reads setup -349.7
+ps at SS (TNS -90,189 ps) and hold -2.1 ps at FF.
+
+===================================  ===============  ===============  ===============
+Figure, repair stage's extraction    round 1          round 2          round 3
+                                     (sel-1e)         (sel-1e2)        (sel-1e3)
+===================================  ===============  ===============  ===============
+setup at SS, routed input            -601.0 ps        -367.3 ps        -314.6 ps
+after repairs, estimated             -211.3 ps        -175.1 ps        -155.5 ps
+setup at SS, rerouted                -367.3 ps        -314.6 ps        -349.7 ps
+setup TNS at SS, rerouted            -227,338 ps      -117,922 ps      -90,189 ps
+hold at FF, rerouted                 -3.2 ps          +0.7 ps          -2.1 ps
+slew violations, rerouted            1,338            1,276            1,199
+routing violations                   0                0                1,180
+===================================  ===============  ===============  ===============
+
+The stage now runs in rounds (flow/hbu_top/route_eco.tcl, section Rounds,
+and its rule in mk/top.mk): each round starts from the one before, and
+another follows while the last one gained at least 5 ps of worst setup
+slack at SS or 5% of its total, up to two rounds, the limit that sel-1e3
+gives. A later round is kept only if it routes clean, loses at most 5 ps
+of worst slack and does not add more than 2 ps to a hold miss; otherwise
+its input is written as its result. The rule was exercised outside the
+flow on the three rounds' figures above: it keeps rounds 1 and 2, asks
+for no third after round 2 by the limit, and rejects round 3's figures.
+With the stage's repairs unchanged, its two rounds on sel-1's route are
+the runs sel-1e and sel-1e2; the chain as committed has not yet been run
+from a route.
+
+``signoff run signoff/hbu_top.toml`` on sel-1e2 after the final stage
+(runs/sel-1e2-signoff.txt; the final database equals the repair stage's)
+gives SIGNOFF FAIL with 27 checks passed: the levels and rebuilt checks
+now pass in the same run (the feed point list was built first), and the
+record check fails on figures that moved since the release. A first
+start of this sign-off ended with the session and is not counted.
+
+=============================  ==================  ==================
+Sign-off figure                sel-1               sel-1e2
+=============================  ==================  ==================
+setup at SS                    -367.3 ps           -314.6 ps
+setup endpoints failing, SS    2,753               2,345
+setup TNS at SS                -227 ns             -117.4 ns
+setup at TT                    -188.3 ps           -132.7 ps
+setup at FF                    -101.3 ps           -44.4 ps
+readback outputs at SS         -172.1 ps           -173.8 ps
+hold at FF                     -3.2 ps (8)         -1.0 ps (1)
+readback port skew, SS         42.3 ps             42.6 ps
+clock slew over 60 ps, TT      2 pins              2 pins
+pins over slew limit, SS       1,306               1,251
+pins over capacitance limit    1                   1
+routing, DRC, LVS              clean               clean
+static IR drop, VDD            1.343%              1.343%
+cell area (top)                12,302 um2          12,312 um2
+=============================  ==================  ==================
+
+The worst path at every corner is still the long net from ``clr_busy`` of
+bank 1 to ``banks_clr_busy``: the bank's output leaves at 679 ps, runs
+east through an OR4 at x = 297 um and an OR5 at x = 531 um and back west
+to the register at x = 203 um on the south edge, beside the ingress state
+machine that it feeds (about 950 um of wire). The one hold miss is the
+scan input port ``scan_in[1]`` into ``u_clkrst.g_bank_reset[6].stage``
+behind its two kept port repeaters (-1.0 ps at FF; the stage's own
+extraction read +0.7 ps).
+
+On the signed-off layout the slew misses and the estimate gap have one
+cause: nets around the crossing of the spine and the centre column are
+routed far longer than their pins' box. A 26 um scan hop (``_003447_``)
+carries 172 um of M7 and 37 fF; a BUFx10 net with 68 loads in a 37 by 12
+um box carries 31 fF of wire. On the first 98 of the 1,251 slew pins at SS, in
+name order (the script stopped at a pin without a net), the slew is 65 to
+125 ps on placement estimates and 324 to 558 ps on the sign-off
+extraction. The layer resistances of the estimate agree with the extraction
+(M7, 12.5 ohm/um), so the gap is the detour, not the rules.
+
+9 Not run
 =========
 
 No ``make signoff`` from an empty build folder was run at 9bd8218; sel-1

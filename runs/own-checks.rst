@@ -447,3 +447,32 @@ core_clk sink is an SRAM clock pin of bank 7 (457.5 ps) and the latest
 ``buf_free[0]`` (597.3 ps). Setup at FF now misses on one path, the long
 net from ``clr_busy`` of bank 1, which also sets the worst setup path at SS
 (-367.3 ps in the unit's sign-off, -372.5 ps flat).
+
+16 Own checks on the second repair round (own-checks-10)
+========================================================
+
+Run own-checks-10 is ``make own-checks`` (the checks as at commit bc58155)
+on the databases and sign-off outputs of run sel-1e2 (the repair stage run
+a second time on sel-1's output, runs/hbu_top-select.rst, section 8). The
+bank is that of eco-10. The results are listed below.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Figures
+===============  ==============================  ======  ====================================================
+scan-check       bank final, top final           PASS    36 chains flushed, longest 2,218 flops
+clock-check      bank final, top final, SPEF     FAIL    core_clk 597.0 ps, skew 139.5 ps, R0 against MX 21.3
+                                                         ps, ctl_clk 434.5 ps
+flat-timing      both sign-off runs' outputs     FAIL    func SS setup -346.5 ps, func FF setup -47.6 ps, func
+                                                         hold met (+0.5 ps SS, +0.3 ps FF), shift SS hold
+                                                         -3.3 ps, shift FF met
+figures-check    bank final, top final           PASS    SLVT 16.9% of 201,504 cells, hold cells 5.2%
+===============  ==============================  ======  ====================================================
+
+The second round leaves the tree as it was, so the clock figures barely
+move. Flat setup at SS improves by 26.0 ps and hold in func mode is met at
+both corners. The worst flat path at SS is the lane from ``dsp1_line[2]``
+into bank 7's queue register ``entry_line[2]`` (-346.5 ps), a path that the
+unit's sign-off times only to the bank pin, where its worst is the
+``clr_busy`` net (-314.6 ps). The shift hold miss at SS is the removal check
+of the core reset synchronizer's first stage from ``core_rst_n`` (-3.3 ps).
+

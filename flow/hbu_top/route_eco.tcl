@@ -13,17 +13,41 @@ set stage     5_4_route_eco
 set routed_db $::env(RESULTS_DIR)/5_route.odb
 set eco_db    $::env(RESULTS_DIR)/$stage.odb
 set spef      $::env(RESULTS_DIR)/$stage.spef
+set next_file $::env(RESULTS_DIR)/$stage.next
+
+# Rounds
+# The make rule runs the stage again on its own result while this file
+# asks for it. A round repairs on the extraction of the route before it,
+# but the nets it adds or moves are estimated from placement, and on the
+# crowded crossing of the spine and the centre column they come out of the
+# router two to four times longer than their pins' box. The next round
+# repairs them on their extracted wires. On the route of run sel-1 the
+# rounds took setup at SS from -601.0 to -367.3 ps (first, run sel-1) and
+# to -314.6 ps (second, run sel-1e2, the stage run again by hand). Another
+# round is asked for while the last one gained at least 5 ps of worst setup
+# slack at SS or 5% of its total, up to the limit below.
+set eco_rounds_max  3
+set eco_gain_ps     5.0
+set eco_gain_share  0.05
+set eco_round 1
+if {[env_var_exists_and_non_empty ECO_ROUND]} {
+    set eco_round $::env(ECO_ROUND)
+}
+utl::info FLW 1076 "repair round $eco_round of at most $eco_rounds_max"
+file delete -force $next_file
 
 proc eco_timing {label} {
     set slow [sta::find_scene slow]
     set fast [sta::find_scene fast]
-    utl::info FLW 1061 [format "%-9s setup SS %8.1f ps, TNS %10.1f ps   hold FF %7.1f ps, TNS %9.1f ps" $label \
+    set figures [list \
         [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
         [expr {1e12 * [sta::worst_slack_scene $fast min]}] \
         [expr {1e12 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+    utl::info FLW 1061 [format "%-9s setup SS %8.1f ps, TNS %10.1f ps   hold FF %7.1f ps, TNS %9.1f ps" $label {*}$figures]
     utl::info FLW 1062 [format "%-9s %d slew and %d capacitance violations" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    return $figures
 }
 
 # Shares of the level's own standard cells, counted as the unit figures
@@ -173,7 +197,7 @@ source $::env(LEVEL_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-eco_timing routed
+set routed_figures [eco_timing routed]
 eco_cell_shares routed
 
 # ----------------------------------------------------------------------------
@@ -423,6 +447,9 @@ if {$::env(SKIP_DETAILED_ROUTE)} {
     log_cmd write_db $eco_db
     eco_check_shares [eco_cell_shares placed]
     utl::info FLW 1070 "detailed routing skipped, new wires are missing"
+    set channel [open $next_file w]
+    puts $channel 0
+    close $channel
     return
 }
 
@@ -487,7 +514,38 @@ write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
-eco_timing rerouted
+set rerouted_figures [eco_timing rerouted]
 set shares [eco_cell_shares rerouted]
 
 eco_check_shares $shares
+
+# ----------------------------------------------------------------------------
+# Another round
+# ----------------------------------------------------------------------------
+# A later round is kept only if it routes clean, loses no more than 5 ps
+# of worst setup slack at SS, gains 5 ps of it or 5% of its total, and
+# leaves hold at FF failing by no more than 2 ps beyond its input.
+# Otherwise its input is written as its result and no further round runs.
+# The first round is always kept, as the stage was before it ran in
+# rounds; its routing violations are judged at sign-off.
+lassign $routed_figures   wns_in  tns_in  hold_in
+lassign $rerouted_figures wns_out tns_out hold_out
+set wns_gain [expr {$wns_out - $wns_in}]
+set tns_gain [expr {$tns_in < 0 ? double($tns_out - $tns_in) / -$tns_in : 0.0}]
+set gained   [expr {$wns_gain >= $eco_gain_ps || $tns_gain >= $eco_gain_share}]
+set clean    [expr {$markers == 0 && $antenna_nets == 0}]
+set kept [expr {$eco_round == 1 || ($clean && $gained && $wns_gain >= -$eco_gain_ps
+    && !($hold_out < 0 && $hold_out < $hold_in - 2.0))}]
+set summary [format "setup SS %+.1f ps, TNS %+.1f%%, hold FF %.1f ps against %.1f ps, %d routing violations" \
+    $wns_gain [expr {100 * $tns_gain}] $hold_out $hold_in $markers]
+if {!$kept} {
+    file copy -force $routed_db $eco_db
+    utl::warn FLW 1077 "round $eco_round not kept ($summary); its input is the result"
+    set again 0
+} else {
+    set again [expr {$eco_round < $eco_rounds_max && $clean && $gained}]
+    utl::info FLW 1078 "round $eco_round kept ($summary); [expr {$again ? "another round follows" : "last round"}]"
+}
+set channel [open $next_file w]
+puts $channel $again
+close $channel
