@@ -631,4 +631,79 @@ four-state reset check; all passed. The cases worked are listed below.
 +------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
 
 The review found no functional fault; case 3 was a gap in the testbench,
-which the patch closes with a bound check.
+which the patch closes with a bound check. Cases 7 and 8 are answered by
+the placement of section 8.
+
+8 Review of the registers placed by the data flow
+=================================================
+
+The spine registers of section 7 are now placed by script before global
+placement (flow/hbu_top/anchors.tcl): each outer-pair register and its
+output inverter just past the channel between the inner and the outer
+pair, a fifth of the way from the channel to its bank pin, and the two
+bank status registers (``banks_clr_busy``, ``drained``) at the crossing of
+the spine and the centre column. A reviewer who had no part in the change
+read it with the requirements and the plan and worked the cases below on
+the placement and tree databases of run sel-4, in sessions of its own at
+SS on placement estimates. No flow stage was run for the review, and no
+routed or FF figure was read.
+
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| No.  | Case                                       | Severity | Result                                                 | Covered by                       |
++======+============================================+==========+========================================================+==================================+
+| 1    | Where the held registers land.             | none     | West block x 158.95 to 197.90 um, east 633.29 to       | placement of run sel-4           |
+|      |                                            |          | 672.23 um, y 90.18 to 114.21 um: in the core, in spine |                                  |
+|      |                                            |          | rows, 2.4 um clear of the bank halos. Legalization     |                                  |
+|      |                                            |          | moved them 0.83 um (median), 2.85 um at most.          |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 2    | Bit order along the run.                   | none     | The register x rises with its pin x, so no net runs    | placement of run sel-4           |
+|      |                                            |          | back. At any x the lane wires passing equal the pins   |                                  |
+|      |                                            |          | beyond it, at most about 530, and no lane band is      |                                  |
+|      |                                            |          | doubled (the sel-3 fault).                             |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 3    | Density of the held blocks.                | none     | Each block is about 39 x 24 um and 23% full (26% with  | placement of run sel-4           |
+|      |                                            |          | padding).                                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 4    | Centre lane register to spine register.    | none     | +388.7 ps with ideal clocks, +330.4 ps propagated      | placement and tree of run sel-4  |
+|      |                                            |          | (placement estimate, SS).                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 5    | Spine register to the farthest bank pin.   | none     | +421 ps propagated at SS; the 20% share leaves room on | tree of run sel-4                |
+|      |                                            |          | this hop.                                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 6    | Hold into the bank's early clock.          | none     | +173.8 ps at SS; about +80 ps estimated at FF, not     | tree of run sel-4                |
+|      |                                            |          | run.                                                   |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 7    | Bank outputs into the status registers.    | none     | clr_busy to banks_clr_busy +254.6 ps (the worst path   | placement of run sel-4           |
+|      |                                            |          | of sel-1e2 before), bank_idle to drained +300.5 ps,    |                                  |
+|      |                                            |          | ideal clocks.                                          |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 8    | Same-cycle uses of drained and             | risk     | The ingress sequencer paths keep +206 to +280 ps.      | not yet on routed parasitics     |
+|      | banks_clr_busy.                            |          | drained to the AXI read data (CSR near x = 62 um,      |                                  |
+|      |                                            |          | about 455 um away, on the early ctl_clk) has +110.3 ps |                                  |
+|      |                                            |          | propagated, less than the routed loss seen near the    |                                  |
+|      |                                            |          | crossing.                                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 9    | Valid registers of the north banks.        | fault    | Only the south bank's pins are walked, so              | open; the next placement run     |
+|      |                                            |          | outer_valid[1][3:2] were left to the placer beside     |                                  |
+|      |                                            |          | bank 7, about 290 um from the column (+72.6 ps ideal). |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 10   | A missing spine register.                  | risk     | Without the spine registers the script would move the  | open                             |
+|      |                                            |          | centre lane registers, twice, and report success.      |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 11   | Renamed or restructured netlist.           | none     | Buffer trees, other buffer names, ties, ports or open  | reading of the script            |
+|      |                                            |          | pins stop the flow (FLW-1090, FLW-1092).               |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 12   | Buffers added before the release.          | none     | Timing-driven placement removed 9,004 buffers and      | log of run sel-4                 |
+|      |                                            |          | inserted 10,162; the release found all 2,122 held      |                                  |
+|      |                                            |          | cells by their mark.                                   |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 13   | Scan stitching after the release.          | none     | Chains of 2,483 and 2,484 flops; shift hold between    | placement of run sel-4           |
+|      |                                            |          | spine registers +40.9 ps ideal.                        |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 14   | Clock gate copies of the outer lanes.      | none     | Eleven copies per gate beside the blocks; registers at | tree of run sel-4                |
+|      |                                            |          | 502 to 520 ps; copy enables +336 ps.                   |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+
+Case 9 is a fault of coverage: two valid registers per side are not held.
+It is left open for the next placement run, so that the committed script is
+the one that run sel-4 used. Cases 8 and 10 are open risks.

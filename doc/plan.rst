@@ -67,7 +67,8 @@ The stages from the ingress register to the counter write are listed below by
 the ``core_clk`` edge that ends them, counted from the edge that accepts the
 beat. Without contention and with window residency excluded, an atomic is
 written at edge 12, one edge inside the limit of 13. The spine register of
-edge 8 is placed only on the outer pairs and only if placement needs it.
+edge 8 stands on the outer pairs only, just past the channel between the
+inner and the outer pair (section 3.4).
 Because a line always goes to the same bank, it never changes the order of one
 line's transfers.
 
@@ -81,7 +82,7 @@ Edge    Stage                                              Unit
 5       fold into the entry, exit register loaded          hbu_window
 6       exit register written into the exit buffer         hbu_window
 7       lane register, credit taken                        hbu_dispatch
-8       spine register (outer pairs, optional)             hbu_top
+8       spine register (outer pairs)                       hbu_top
 9       bank input queue (the entries are the capture      hbu_bank_queue
         flops, the lane select is ahead of them)
 10      issue, SRAM read                                   hbu_bank_issue
@@ -416,8 +417,8 @@ dispatch selection copies (4 x 180)             720     262
 readback beat buffer and output                 1,300   473
 registers, AXI slave, event counters            340     124
 clock and reset                                 24      9
-total                                           8,328   3,035
-spine registers of the outer pairs (optional)   1,088   397
+spine registers of the outer pairs              1,064   388
+total                                           9,392   3,423
 ==============================================  ======  ==========
 
 The window, exit buffer, dispatch and lane registers hold about 5,500 flops
@@ -428,8 +429,8 @@ spine offers 40.01 x 105.30 um (4,213 um2), so about 1,600 um2 spills into the
 spine. A spine of 56 rows (15.12 um) takes that within about 52 um on each
 side of the column, which keeps every exit-buffer entry close to the dispatch
 select on the edge-7 path. The rest of the 784 um of spine holds the lane
-repeaters, the optional spine registers at the outer pair taps and the AXI
-slave and event counters at the west end, about 1,600 um2 at an average
+repeaters, the spine registers of the outer pairs past the channels and the
+AXI slave and event counters at the west end, about 1,600 um2 at an average
 density near 16%.
 
 The spine does not carry the lane wires in its own height. The two lanes
@@ -609,7 +610,10 @@ and the top 0.65 ns for the run, the OR of the readback data across the banks
 and the setup of the readback buffer, about 0.2 ns. The spine register of
 edge 8 is therefore not expected to be needed. The lower bound of 0.0 makes
 each side hold-safe on its own against the mean clock, covering the bank's
-own spread of 22 ps.
+own spread of 22 ps. On the routed layouts the run to the outer pairs came out
+250 to 300 ps later than this estimate, because the lane nets detour round
+the crossing of the spine and the column (runs sel-1 and sel-1e2), so the
+spine register of the outer pairs is built.
 
 The unit's port budgets are those of the requirements: ingress input 450 ps,
 readback output 500 ps, AXI4-Lite input and output 1,000 ps against
@@ -654,7 +658,8 @@ top), and the size check allows 1.5 times each limit, so the logic cells
 without buffers and ties (10,922 in the bank and 57,085 in the top at the
 frozen RTL) are well inside. The RTL with the early clock-gate enables
 (commit db93913) synthesizes to 64,905 cells in the top (run rel-2), and
-with the dispatch's selection copies (section 1.4) to 73,899 (run sel-1).
+with the dispatch's selection copies (section 1.4) to 73,899 (run sel-1), and
+with the spine registers of the outer pairs to about 77,400 (run sel-4).
 
 NUM_BANKS stays at 8. With 4 banks the unit would hold about 108,000 cells at
 synthesis. With 8 it holds 155,939 at the first synthesis and 191,532 as

@@ -354,19 +354,94 @@ module hbu_top (
   assign status_idle = drained & ~clear_busy & ~flush_busy;
 
   // ==========================================================================
+  // Spine registers of the outer pairs
+  // ==========================================================================
+
+  // The outer pairs take the lanes one edge later. A transfer held here has
+  // no status flag of its own: its credit is out until the bank returns it,
+  // and that alone keeps dispatch_empty low. Each lane register is clocked
+  // only for a transfer to one of its pair's banks, and a bank reads the
+  // lanes only under a valid flag.
+  logic [3:0]   outer_valid [2];
+  logic [1:0]   outer_dsp0_op    [2];
+  logic [5:0]   outer_dsp0_line  [2];
+  logic [255:0] outer_dsp0_delta [2];
+  logic [1:0]   outer_dsp1_op    [2];
+  logic [5:0]   outer_dsp1_line  [2];
+  logic [255:0] outer_dsp1_delta [2];
+
+  for (genvar side = 0; side < 2; side++) begin : g_outer
+    localparam int PAIR = side ? NUM_BANKS / 2 - 1 : 0;
+
+    logic [3:0] pair_valid;
+    logic       lane0_load;
+    logic       lane1_load;
+    logic       lane0_clk;
+    logic       lane1_clk;
+
+    assign pair_valid = dsp_valid[4*PAIR +: 4];
+    assign lane0_load = pair_valid[0] | pair_valid[2];
+    assign lane1_load = pair_valid[1] | pair_valid[3];
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        outer_valid[side] <= '0;
+      end else begin
+        outer_valid[side] <= pair_valid;
+      end
+    end
+
+    hbu_icg u_lane0_gate (
+      .clk     (core_clk),
+      .en      (lane0_load),
+      .test_en (scan_en),
+      .gclk    (lane0_clk)
+    );
+
+    hbu_icg u_lane1_gate (
+      .clk     (core_clk),
+      .en      (lane1_load),
+      .test_en (scan_en),
+      .gclk    (lane1_clk)
+    );
+
+    logic [1:0]   lane0_op;
+    logic [5:0]   lane0_line;
+    logic [255:0] lane0_delta;
+    logic [1:0]   lane1_op;
+    logic [5:0]   lane1_line;
+    logic [255:0] lane1_delta;
+
+    always_ff @(posedge lane0_clk) begin
+      {lane0_op, lane0_line, lane0_delta} <= {dsp0_op, dsp0_line, dsp0_delta};
+    end
+
+    always_ff @(posedge lane1_clk) begin
+      {lane1_op, lane1_line, lane1_delta} <= {dsp1_op, dsp1_line, dsp1_delta};
+    end
+
+    assign outer_dsp0_op[side]    = lane0_op;
+    assign outer_dsp0_line[side]  = lane0_line;
+    assign outer_dsp0_delta[side] = lane0_delta;
+    assign outer_dsp1_op[side]    = lane1_op;
+    assign outer_dsp1_line[side]  = lane1_line;
+    assign outer_dsp1_delta[side] = lane1_delta;
+  end
+
+  // ==========================================================================
   // Banks
   // ==========================================================================
 
   hbu_bank u_bank0 (
     .core_clk   (core_clk),
     .core_rst_n (bank_rst_n[0]),
-    .dsp_valid  (dsp_valid[1:0]),
-    .dsp0_op    (dsp0_op),
-    .dsp0_line  (dsp0_line),
-    .dsp0_delta (dsp0_delta),
-    .dsp1_op    (dsp1_op),
-    .dsp1_line  (dsp1_line),
-    .dsp1_delta (dsp1_delta),
+    .dsp_valid  (outer_valid[0][1:0]),
+    .dsp0_op    (outer_dsp0_op[0]),
+    .dsp0_line  (outer_dsp0_line[0]),
+    .dsp0_delta (outer_dsp0_delta[0]),
+    .dsp1_op    (outer_dsp1_op[0]),
+    .dsp1_line  (outer_dsp1_line[0]),
+    .dsp1_delta (outer_dsp1_delta[0]),
     .crd_return (crd_return[0]),
     .rdb_valid  (rdb_valid[0]),
     .rdb_data   (rdb_data[255:0]),
@@ -381,13 +456,13 @@ module hbu_top (
   hbu_bank u_bank1 (
     .core_clk   (core_clk),
     .core_rst_n (bank_rst_n[1]),
-    .dsp_valid  (dsp_valid[3:2]),
-    .dsp0_op    (dsp0_op),
-    .dsp0_line  (dsp0_line),
-    .dsp0_delta (dsp0_delta),
-    .dsp1_op    (dsp1_op),
-    .dsp1_line  (dsp1_line),
-    .dsp1_delta (dsp1_delta),
+    .dsp_valid  (outer_valid[0][3:2]),
+    .dsp0_op    (outer_dsp0_op[0]),
+    .dsp0_line  (outer_dsp0_line[0]),
+    .dsp0_delta (outer_dsp0_delta[0]),
+    .dsp1_op    (outer_dsp1_op[0]),
+    .dsp1_line  (outer_dsp1_line[0]),
+    .dsp1_delta (outer_dsp1_delta[0]),
     .crd_return (crd_return[1]),
     .rdb_valid  (rdb_valid[1]),
     .rdb_data   (rdb_data[511:256]),
@@ -486,13 +561,13 @@ module hbu_top (
   hbu_bank u_bank6 (
     .core_clk   (core_clk),
     .core_rst_n (bank_rst_n[6]),
-    .dsp_valid  (dsp_valid[13:12]),
-    .dsp0_op    (dsp0_op),
-    .dsp0_line  (dsp0_line),
-    .dsp0_delta (dsp0_delta),
-    .dsp1_op    (dsp1_op),
-    .dsp1_line  (dsp1_line),
-    .dsp1_delta (dsp1_delta),
+    .dsp_valid  (outer_valid[1][1:0]),
+    .dsp0_op    (outer_dsp0_op[1]),
+    .dsp0_line  (outer_dsp0_line[1]),
+    .dsp0_delta (outer_dsp0_delta[1]),
+    .dsp1_op    (outer_dsp1_op[1]),
+    .dsp1_line  (outer_dsp1_line[1]),
+    .dsp1_delta (outer_dsp1_delta[1]),
     .crd_return (crd_return[6]),
     .rdb_valid  (rdb_valid[6]),
     .rdb_data   (rdb_data[1791:1536]),
@@ -507,13 +582,13 @@ module hbu_top (
   hbu_bank u_bank7 (
     .core_clk   (core_clk),
     .core_rst_n (bank_rst_n[7]),
-    .dsp_valid  (dsp_valid[15:14]),
-    .dsp0_op    (dsp0_op),
-    .dsp0_line  (dsp0_line),
-    .dsp0_delta (dsp0_delta),
-    .dsp1_op    (dsp1_op),
-    .dsp1_line  (dsp1_line),
-    .dsp1_delta (dsp1_delta),
+    .dsp_valid  (outer_valid[1][3:2]),
+    .dsp0_op    (outer_dsp0_op[1]),
+    .dsp0_line  (outer_dsp0_line[1]),
+    .dsp0_delta (outer_dsp0_delta[1]),
+    .dsp1_op    (outer_dsp1_op[1]),
+    .dsp1_line  (outer_dsp1_line[1]),
+    .dsp1_delta (outer_dsp1_delta[1]),
     .crd_return (crd_return[7]),
     .rdb_valid  (rdb_valid[7]),
     .rdb_data   (rdb_data[2047:1792]),

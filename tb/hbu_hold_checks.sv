@@ -182,6 +182,27 @@ module hbu_dispatch_copy_check #(
 endmodule
 
 // ============================================================================
+// Top: transfers in the spine registers
+// ============================================================================
+
+// A transfer held in a spine register of an outer pair is covered by no
+// status term but the dispatcher's credits, so the unit must never be seen
+// drained while one is held.
+module hbu_spine_check (
+  input logic       clk,
+  input logic       drained_next,
+  input logic [3:0] outer_valid [2]
+);
+
+  always @(posedge clk) begin
+    if (drained_next === 1'b1 && (|outer_valid[0] || |outer_valid[1]))
+      hbu_tb.error($sformatf("spine_drained: unit drained with a transfer in a spine register (west %b, east %b)",
+                             outer_valid[0], outer_valid[1]));
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -238,4 +259,10 @@ bind hbu_window hbu_window_hold_check u_hold_check (
   .next_valid (next_valid),
   .slot_load  ({g_slot[3].slot_load, g_slot[2].slot_load, g_slot[1].slot_load, g_slot[0].slot_load}),
   .exit_delta (exit_delta)
+);
+
+bind hbu_top hbu_spine_check u_spine_check (
+  .clk          (core_clk),
+  .drained_next (drained_next),
+  .outer_valid  (outer_valid)
 );

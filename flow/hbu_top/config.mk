@@ -86,6 +86,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Repair buffers on nets across a bank land up to half a bank height (167
 # rows) from the nearest row, beyond the legalizer's default reach.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 400}
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/hbu_top/anchors.tcl
 export POST_GLOBAL_PLACE_TCL = flow/hbu_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/hbu_top/place_repair.tcl
 

@@ -1,0 +1,115 @@
+.. ============================================================================
+.. hbu_top-anchors.rst  Registers placed by the data flow
+.. ============================================================================
+
+=========================================
+Registers placed by the data flow (sel-4)
+=========================================
+
+1 Cause
+=======
+
+On the sign-off of run sel-1e2 (runs/hbu_top-select.rst, section 8) the two
+worst classes at SS are set by where the placer puts registers, not by
+logic depth:
+
+- ``banks_clr_busy`` and ``drained`` take one output of every bank. The
+  placer put both beside the ingress state machine at the west end of the
+  south edge (x = 203 and 259 um), and bank 1's ``clr_busy`` ran east to an
+  OR5 at x = 531 um and back (about 950 um, -314.6 ps; ``bank_idle`` to
+  ``drained`` -198.8 ps).
+- The lanes into the outer pairs run about 400 um from the centre column in
+  one cycle into a bank clock that arrives about 300 ps before the top's
+  registers (369 endpoints, -297.5 ps to ``u_bank7/dsp1_line[2]``).
+
+The plan's spine register of edge 8 (runs/hbu_top-spine-1.patch, review in
+doc/design_review.rst, section 7) was tried in sel-2, where the placer put
+the registers beside the banks, so the run from the column stayed in one
+cycle.
+
+2 Change
+========
+
+flow/hbu_top/anchors.tcl runs before global placement and holds a few
+registers (FIRM) where the data flow puts them; flow/hbu_top/global_place.tcl
+releases them for legalization. The two status registers stand at the
+crossing of the spine and the centre column. The spine registers were tried
+in two positions, each from synthesis at the spine patch (commit 22c6307
+with the patch, four threads up to the global route):
+
+- Run sel-3 set each at 60% of the run from the column to its bank pin,
+  over the inner pair.
+- Run sel-4 set each just past the channel between the inner and the outer
+  pair, a fifth of the way from the channel to its bank pin, so that the
+  lane into the register ends at the channel and the lane out of it covers
+  the outer pair only.
+
+Both runs held 1,060 spine registers (with their output inverters, 2,122
+cells in all) and released every one after global placement (FLW-1093,
+FLW-1094).
+
+3 Global route
+==============
+
+The figures below are the global router's final report and OpenSTA on
+global-route parasitics with the flow's SDC on the built tree (the same
+script for all three runs).
+
+===================================  ==================  ==================  ==================
+Figure, global route                 sel-1               sel-3               sel-4
+===================================  ==================  ==================  ==================
+overflow (gcell edges)               422                 2,293               425
+overflow on M6                       199                 1,635               166
+wirelength                           1,848,449 um        1,941,087 um        1,872,104 um
+setup at SS                          -486.3 ps           -594.9 ps           -386.4 ps
+setup TNS at SS                      -208,459 ps         -259,078 ps         -209,476 ps
+failing endpoints at SS              2,490               2,505               2,096
+setup at FF                          -98.0 ps            -59.6 ps            +0.8 ps
+hold at FF                           -15.8 ps            -4.1 ps             -32.6 ps
+===================================  ==================  ==================  ==================
+
+In sel-3 the lane into each register and the lane out of it ran side by
+side over the inner pair, M6 overflowed and the window and readback classes
+read worse on the detoured wires. In sel-4 the overflow is that of sel-1.
+The classes that the change aims at moved as follows:
+
+===========================================  ==================  ==================
+Class at SS, global route                    sel-1               sel-4
+===========================================  ==================  ==================
+bank ``bank_idle`` to ``drained``            -486.3 ps           -154.6 ps
+bank ``clr_busy`` to ``banks_clr_busy``      -395.8 ps           -138.6 ps
+``crd_return`` to the selection copies       -444.0 ps           not failing
+lanes into banks 6 and 7                     -314.4 ps           not failing
+lanes into banks 0 and 1                     -285.5 ps           not failing
+lanes into the spine registers               \-                  -169.4 ps
+lanes into banks 4 and 5                     -164.6 ps           -154.3 ps
+===========================================  ==================  ==================
+
+The worst classes of sel-4 are the event counter ``count_updates`` from
+the lane op register (-386.4 ps, 32 endpoints, a 32-bit ripple increment at
+the west end after 270 ps of wire from the column; -127.2 ps in sel-1), the
+synchronous reset from ``core_rst`` at the west end into the selection
+copies, the readback data and the spine valid registers (-379.0 ps; -74.1 ps
+in sel-1), and the age registers of the selection copies from ``exit_line``
+(-375.9 ps). Hold at FF rose to -32.6 ps on scan hops into the window; the
+repair stage repairs hold.
+
+4 Review
+========
+
+The placement was reviewed by a reviewer who had no part in it, on the
+placement and tree of sel-4 (doc/design_review.rst, section 8). It found
+one fault of coverage (the north banks' valid registers are not held, two
+per side) and two risks (``drained`` into the AXI read data on ctl_clk at
++110.3 ps on placement estimates, and no check that the registers found are
+spine registers). They are open; the committed script is the one that
+sel-4 ran.
+
+5 Not run
+=========
+
+Run sel-3 was judged at the global route only. Run sel-4 was taken on
+through the detailed route and the repair stage in rounds; their figures
+are added to this record when they end. No ``make signoff`` from an empty
+build folder was run, and the bank was not built again (its RTL did not
+change).
