@@ -125,6 +125,8 @@ sel-1e2              bc58155     eco      -314.6     -117,922    +0.7 FF     \- 
 sel-1e3              bc58155     eco      -349.7     -90,189     -2.1 FF     \-          1,180    12,317        hbu_top-select.rst
 sel-1e2-signoff      bc58155     final    -314.6     -117,400    -1.0 FF     \-          0        12,312        sel-1e2-signoff.txt
 own-checks-10        bc58155     final    -346.5     -346,686    -3.3 SS     \-          \-       \-            own-checks.rst
+sel-3                7838fac+    grt      -594.9     -259,078    -4.1 FF     2,293       \-       \-            hbu_top-anchors.rst
+sel-4                7838fac     grt      -386.4     -209,476    -32.6 FF    425         \-       \-            hbu_top-anchors.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -177,6 +179,10 @@ sel-1e2-signoff is ``signoff run`` on sel-1e2's final stage; its TNS is the
 sign-off's rounded 117.4 ns, and its hold is that of the scan input port.
 Run own-checks-10's hold figure is the removal check of the core reset
 synchronizer in shift mode at SS.
+
+Runs sel-3 and sel-4 are builds from synthesis with the spine registers of
+the outer pairs held in two positions before global placement; sel-3 puts
+them over the inner pair and was judged at the global route only.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

@@ -34,8 +34,9 @@ flow/hbu_top/anchors.tcl runs before global placement and holds a few
 registers (FIRM) where the data flow puts them; flow/hbu_top/global_place.tcl
 releases them for legalization. The two status registers stand at the
 crossing of the spine and the centre column. The spine registers were tried
-in two positions, each from synthesis at the spine patch (commit 22c6307
-with the patch, four threads up to the global route):
+in two positions, each from synthesis (four threads up to the global
+route). Run sel-4 is commit 7838fac; run sel-3 differs from it in the
+position of the spine registers only.
 
 - Run sel-3 set each at 60% of the run from the column to its bank pin,
   over the inner pair.

@@ -320,6 +320,14 @@ name order (the script stopped at a pin without a net), the slew is 65 to
 extraction. The layer resistances of the estimate agree with the extraction
 (M7, 12.5 ohm/um), so the gap is the detour, not the rules.
 
+The clock slew at ``u_window.fold_fresh[2]`` has its cause too: the tree
+builder hung the register on a branch net that drives eleven BUFx8 leaf
+drivers over 55 by 30 um, at its far end; two other registers hang on
+branch nets likewise. The tree stage now moves such registers onto the
+nearest leaf net (flow/hbu_top/cts.tcl, commit after 7838fac; tried on
+sel-1's saved tree: 3 registers moved, no branch net left with a
+register). Run sel-4 was built before it, so no run has used it yet.
+
 9 Not run
 =========
 
