@@ -49,11 +49,14 @@ macros are estimates.
 
 ## After release 1.0
 
-Six changes, one finding and one trial that was not adopted followed the
-release. No change has been through a `make signoff` from an empty build
-folder yet; the runs named below each start from a saved stage of an
-earlier run. The latest unit figures are those of run sel-1 (commit
-9bd8218, the top built from synthesis on the bank of the release).
+Nine changes, one finding and two trials that were not adopted followed
+the release. No change has been through a `make signoff` from an empty
+build folder yet; the runs named below each start from a saved stage of an
+earlier run. The latest signed-off unit figures are those of run sel-1e2
+(the top of commit 9bd8218 built from synthesis, with two rounds of the
+repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
+bc58155). The latest build is run sel-4 (commit 7838fac, spine registers
+placed by the data flow), judged so far at the global route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -146,12 +149,55 @@ earlier run. The latest unit figures are those of run sel-1 (commit
   ps, ctl_clk 434.5 ps.
 - Spine registers on the outer pairs, the plan's optional edge 8, were
   tried (run sel-2, runs/hbu_top-spine-1.patch, doc/design_review.rst,
-  section 7) and not adopted. The placer put them beside their banks, so
-  the run from the centre column still took one cycle and now missed at
+  section 7) and not adopted then. The placer put them beside their banks,
+  so the run from the centre column still took one cycle and now missed at
   the registers, and the second set of lane nets overflowed M6 (3,485
   gcell edges against 422).
+- The repair stage on the routed top now runs in rounds, each on the
+  extraction of the one before (commit 8ce42d1, runs/hbu_top-select.rst,
+  section 8). A second round by hand on sel-1 (sel-1e2) took setup at SS
+  from -367.3 to -314.6 ps on its own extraction; a third (sel-1e3) lost
+  35 ps and left 1,180 router violations, so the chain stops at two rounds
+  and keeps a later round only if it routes clean and gains. The sign-off
+  of sel-1e2 (runs/sel-1e2-signoff.txt) is SIGNOFF FAIL with 27 checks
+  passed: routing, DRC, LVS, IR (1.343%), levels and rebuilt pass; setup
+  misses by 314.6 ps at SS (2,345 endpoints, TNS 117.4 ns against 227 ns
+  in sel-1), 132.7 ps at TT and 44.4 ps at FF, hold by 1.0 ps at FF on one
+  scan input behind its kept port repeaters, the readback outputs by
+  173.8 ps at SS; 1,251 pins over the slew limit; two clock pins over the
+  clock slew limit at TT; the record check fails on figures that moved
+  since the release. The own checks on it (own-checks-10,
+  runs/own-checks.rst, section 16) pass scan and the cell figures (201,504
+  cells, SLVT 16.9%, hold cells 5.2%), meet func hold flat at both corners
+  and fail flat setup (-346.5 ps at SS, -47.6 ps at FF), the shift-mode
+  removal of the core reset synchronizer (-3.3 ps at SS) and the clock
+  figures (597.0, 139.5, 21.3 and 434.5 ps). On that layout the slew misses
+  and the gap between the repair stage's estimates and its extraction have
+  one cause: nets near the crossing of the spine and the centre column are
+  routed several times longer than their pins' box (a 26 um scan hop
+  carries 172 um of M7).
+- The spine registers of the outer pairs are now built, and a script holds
+  them before global placement just past the channel between the inner and
+  the outer pair, together with the two bank status registers at the
+  crossing of the spine and the column (commit 7838fac,
+  flow/hbu_top/anchors.tcl, runs/hbu_top-anchors.rst). The bin write
+  latency is 12 cycles (limit 13). On the global route of run sel-4 the
+  status and outer-lane classes leave the worst list, setup goes from
+  -486.3 to -386.4 ps at SS and from -98.0 to +0.8 ps at FF, and the
+  overflow stays at that of sel-1 (425 against 422); the TNS is unchanged
+  (-209.5 ns), because the event counter, the synchronous reset from the
+  west end and the age registers of the selection copies now lead. A
+  placement at 60% of the run (sel-3) doubled the lane wires over the
+  inner pairs and overflowed M6 (2,293). A review of the placement
+  (doc/design_review.rst, section 8) found one fault of coverage and two
+  risks, all open.
+- The tree stage moves registers that the tree builder hangs on branch nets
+  onto the nearest leaf net (commit d3eb83e). In sel-1e2 three registers
+  sat on such nets, one of them `u_window.fold_fresh[2]` with a clock slew
+  of 127 ps at TT against 60 ps. It was tried on a saved tree; no run has
+  used it yet.
 
-![Unit, final layout of run sel-1 (selection copies, clock routed first, route until clean, repair stage)](runs/hbu_top-sel-1.png)
+![Unit, final layout of run sel-1e2 (selection copies, clock routed first, route until clean, two rounds of the repair stage)](runs/hbu_top-sel-1e2.png)
 
 ![Unit, congestion and router markers of run lay-1c](runs/hbu_top-lay-1c-congestion.png)
 
@@ -159,7 +205,8 @@ earlier run. The latest unit figures are those of run sel-1 (commit
 
 The table gives every target of the requirements against its measured
 result in release 1.0 (run rel-2); the unit's figures after the release
-(runs eco-10 and sel-1) are under "After release 1.0" and "Open items". Timing is at SS with 5% OCV for setup and at FF for hold, on
+(runs eco-10, sel-1, sel-1e2 and sel-4) are under "After release 1.0" and
+"Open items". Timing is at SS with 5% OCV for setup and at FF for hold, on
 extracted parasitics.
 
 | Target | Limit | Result | Run, commit |
@@ -216,7 +263,7 @@ each level with its own output folder, then the project's own checks),
 mode, of the unit and of the bank abstract, in build/handoff), `make
 bank-flow` (the bank to GDS and its views), `make top-final`, `make
 top-grt-repair` (setup repair on the global route, outside the chain),
-`make top-route-eco` (repairs on the routed top, outside the chain), `make
+`make top-route-eco` (the repair stage on the routed top, in rounds), `make
 own-checks` (scan shift through all 36 chains, flat clock insertion and
 skew, flat timing across both levels, cell figures), `make model` (the two
 Murphi models of the ordering rules, outside CI) and `make top-feed-points`
@@ -254,25 +301,28 @@ Every open item also stands in signoff/pending, with its figure.
   whose top was built from synthesis. Not yet shown by a `make signoff`
   from an empty build folder, and the release run still reads 62,881
   violations.
-- Top setup and hold. On run sel-1 (selection copies, repair stage) setup
-  misses by 367.3 ps at SS, 188.3 ps at TT and 101.3 ps at FF (2,753
-  endpoints at SS) and hold by 3.2 ps at FF; the readback outputs miss by
-  172.1 ps at SS. The worst path at every corner is one long net from a
-  bank output (`clr_busy` of bank 1), and such nets are repaired on
-  placement estimates after routing and read about 150 ps worse once
-  routed. The next classes are the window's fold offsets (-304.6 ps), the
-  lanes into the outer banks (-290.4 ps), the readback data from the banks
-  (-220.6 ps) and the exit buffer (-200.2 ps). Spine registers on the
-  outer pairs did not help (sel-2), and a placement of the top by its data
-  flow (review finding R1) is not done. No repair runs on the global route
-  in the chain: there it recovers about 180 ps (grt-repair-1) but does not
-  end in bounded time. Before the copies (eco-10) setup read -378.8 ps at
-  SS and +11.3 ps at FF. The repair stage run a second time by hand on
-  sel-1's output (sel-1e2, runs/hbu_top-select.rst, section 7) took setup
-  at SS to -314.6 ps (TNS -118 ns) and hold at FF to +0.7 ps on its own
-  extraction, because it repairs the first round's nets on their extracted
-  wires; a second round is not yet in the chain, and its output was not
-  signed off.
+- Top setup and hold. On the sign-off of run sel-1e2 (selection copies,
+  two rounds of the repair stage) setup misses by 314.6 ps at SS, 132.7 ps
+  at TT and 44.4 ps at FF (2,345 endpoints at SS, TNS 117.4 ns) and hold by
+  1.0 ps at FF on the scan input `scan_in[1]`, behind the two port
+  repeaters that the repair stage keeps; the readback outputs miss by
+  173.8 ps at SS. The worst path at every corner is the net from
+  `clr_busy` of bank 1, which the placer ran east to the middle of the
+  unit and back west to its register beside the ingress (about 950 um);
+  then come, in OpenSTA on the sign-off's extraction, the lanes into the
+  outer banks (-297.5 ps), the window's fold offsets (-296.3 ps) and the
+  dispatch valid registers (-286.5 ps). Run
+  sel-4 holds the status registers at the crossing and adds the outer
+  pairs' spine registers; on its global route (-386.4 ps at SS against
+  -486.3 ps for sel-1) those classes leave the list and the event counter
+  `count_updates`, the synchronous reset from `core_rst` at the west end
+  and the age registers of the selection copies lead. Its detailed route,
+  repair rounds and sign-off are not yet recorded. No repair runs on the
+  global route in the chain: there it recovers about 180 ps (grt-repair-1)
+  but does not end in bounded time. Nets near the crossing of the spine and
+  the column are routed several times longer than their pins' box, which
+  is what the repair stage's estimates miss and what most slew misses come
+  from.
 - Top clock balance. The H-tree now runs over the south banks
   (runs/hbu_top-clock-tree.rst), which halved the hold buffers and brought
   the registers' spread on the global route from 269 to 133 ps, but the
@@ -291,14 +341,17 @@ Every open item also stands in signoff/pending, with its figure.
   SS (lay-1c). With the clock routed first (cf-1, cf-1u) the tree's nets
   run straight again and the readback port skew is 61.9 ps at SS (eco-10), still
   over 50 ps on 5 of 812 registers; on sel-1 it passes (42.3 ps). Flat on
-  sel-1 (own-checks-9, runs/own-checks.rst, section 15) core_clk
-  insertion is 597.3 ps, skew 139.8 ps, R0 against MX 21.4 ps and ctl_clk
+  sel-1e2 (own-checks-10, runs/own-checks.rst, section 16) core_clk
+  insertion is 597.0 ps, skew 139.5 ps, R0 against MX 21.3 ps and ctl_clk
   434.5 ps, all still over their limits (eco-10: 616.6, 158.1, 34.0 and
   467.0 ps); the ctl_clk insertion rose since pin-1 (417.1 ps), cause not
   traced. The tree stage pads the leaf trees on placement estimates, and on
   sel-1's global route the registers of one selection copy arrived up to
   60 ps before the others. Two clock pins (`u_window.fold_fresh[2]`) are
-  over the clock slew limit at TT in sel-1, cause not traced.
+  over the clock slew limit at TT in sel-1 and sel-1e2: the tree builder
+  hung the register at the far end of a branch net with eleven leaf
+  drivers. The tree stage now moves such registers to a leaf net (commit
+  d3eb83e), not yet in a run.
 - The project's flat timing check timed shift mode wrongly in the release
   run: OpenSTA passes no rising edge through a clock gate whose test enable
   is held at 1, so 25,111 register clock pins had no rising arrival and the
@@ -307,10 +360,13 @@ Every open item also stands in signoff/pending, with its figure.
   runs/own-checks.rst, section 10): its shift figures now equal the unit's
   sign-off, and it fails on any register clock pin without both edges.
 - The repair stage after detailed routing is in the top's chain since
-  e4fd2da and finishes on the clean route (eco-9, eco-10); it was run on
+  e4fd2da and runs in rounds since 8ce42d1 (at most two); it was run on
   saved stages only, not yet in a `make signoff` from an empty build
-  folder. Its slew repair leaves 965 pins over the limit at SS on its own
-  extraction in eco-10 and 1,338 in sel-1, whose sign-off counts 1,306 and
-  one pin over its capacitance limit. On its output in sel-1 the flat
-  timing check reads setup -372.5 ps at SS, hold -3.2 ps at FF and -3.3 ps
-  in shift (own-checks-9).
+  folder, and the chain as committed has not yet run from a route (its two
+  rounds on sel-1's route are sel-1e and sel-1e2, with the same repairs).
+  Its slew repair leaves 1,276 pins over the limit at SS on its own
+  extraction in sel-1e2, whose sign-off counts 1,251 and one pin over its
+  capacitance limit. On its output in sel-1e2 the flat timing check reads
+  setup -346.5 ps at SS and -47.6 ps at FF, func hold met, and -3.3 ps on
+  the removal of the core reset synchronizer in shift mode at SS
+  (own-checks-10).
