@@ -704,6 +704,10 @@ routed or FF figure was read.
 |      |                                            |          | 502 to 520 ps; copy enables +336 ps.                   |                                  |
 +------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
 
-Case 9 is a fault of coverage: two valid registers per side are not held.
-It is left open for the next placement run, so that the committed script is
-the one that run sel-4 used. Cases 8 and 10 are open risks.
+Case 9 is a fault of coverage: two valid registers per side were not
+held. The script now also walks the north bank's valid pins, and it stops
+(FLW-1097, FLW-1098) when a cell would be held twice or when a lane net
+found from an outer pair also reaches another pair's bank (case 10). On
+the floorplan of run sel-4 it holds 1,064 registers; on the floorplan of
+run sel-1, which has no spine registers, it stops with FLW-1098. No
+placement run has used this version yet. Case 8 is an open risk.

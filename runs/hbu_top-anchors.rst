@@ -103,8 +103,9 @@ placement and tree of sel-4 (doc/design_review.rst, section 8). It found
 one fault of coverage (the north banks' valid registers are not held, two
 per side) and two risks (``drained`` into the AXI read data on ctl_clk at
 +110.3 ps on placement estimates, and no check that the registers found are
-spine registers). They are open; the committed script is the one that
-sel-4 ran.
+spine registers). The script was corrected for the fault and the second
+risk after sel-4 (it stops on a netlist without spine registers, tried on
+sel-1's floorplan); no placement run has used the corrected script yet.
 
 5 Not run
 =========

@@ -79,6 +79,9 @@ proc driving_register {net} {
 }
 
 proc anchor {inst x y} {
+    if {[odb::dbBoolProperty_find $inst hbu_anchor] ne "NULL"} {
+        utl::error FLW 1097 "[$inst getName] would be held twice"
+    }
     $inst setLocation [hbu::dbu $x] [hbu::dbu $y]
     $inst setPlacementStatus FIRM
     odb::dbBoolProperty_create $inst hbu_anchor 1
@@ -106,10 +109,12 @@ if {[info exists ::env(ANCHOR_RELEASE)]} {
 
 # Pair 0 is banks 0 and 1, pair 3 banks 6 and 7; pairs 1 and 2 are the
 # inner pairs beside them. North and south pins of a pair lie at one x, so
-# the south bank's pin stands for both.
+# the south bank's pin stands for both, and the north bank's own valid
+# flags are placed by its pins.
 set index 0
 foreach {pair inner} {0 1 3 2} {
     set south [lindex $banks [expr {2 * $pair}]]
+    set north [lindex $banks [expr {2 * $pair + 1}]]
     set inner_south [lindex $banks [expr {2 * $inner}]]
     set outer_box [$south getBBox]
     set inner_box [$inner_south getBBox]
@@ -118,9 +123,23 @@ foreach {pair inner} {0 1 3 2} {
     } else {
         set channel_x [hbu::microns [expr {([$inner_box xMax] + [$outer_box xMin]) / 2}]]
     }
-    foreach iterm [$south getITerms] {
+    # The lanes are shared by the pair, the valid flags are not
+    set iterms [$south getITerms]
+    foreach iterm [$north getITerms] {
+        if {[regexp {^dsp_valid} [[$iterm getMTerm] getName]]} {
+            lappend iterms $iterm
+        }
+    }
+    foreach iterm $iterms {
         set pin [[$iterm getMTerm] getName]
         if {![regexp {^dsp} $pin]} continue
+        # A net that also reaches another pair's bank is no spine register's
+        foreach load [[$iterm getNet] getITerms] {
+            set bank [$load getInst]
+            if {[[$bank getMaster] getName] eq $hbu::macro_master && $bank ne $south && $bank ne $north} {
+                utl::error FLW 1098 "[$bank getName] shares pin $pin with pair $pair, so it has no spine register"
+            }
+        }
         # The kit's registers have an inverted output only, so the register
         # may drive the pin through an inverter, which stands beside it.
         set cells [driving_register [$iterm getNet]]
