@@ -189,8 +189,12 @@ placed by the data flow), judged so far at the global route.
   west end and the age registers of the selection copies now lead. A
   placement at 60% of the run (sel-3) doubled the lane wires over the
   inner pairs and overflowed M6 (2,293). A review of the placement
-  (doc/design_review.rst, section 8) found one fault of coverage and two
-  risks, all open.
+  (doc/design_review.rst, section 8) found one fault of coverage (the north
+  banks' valid registers were not held) and two risks; the fault and the
+  risk of a netlist without spine registers were corrected after sel-4
+  (commit 5249150, not yet in a placement run), and the path from
+  `drained` into the AXI read data (+110.3 ps on placement estimates) is
+  open.
 - The tree stage moves registers that the tree builder hangs on branch nets
   onto the nearest leaf net (commit d3eb83e). In sel-1e2 three registers
   sat on such nets, one of them `u_window.fold_fresh[2]` with a clock slew
