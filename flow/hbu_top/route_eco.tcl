@@ -20,13 +20,15 @@ set next_file $::env(RESULTS_DIR)/$stage.next
 # asks for it. A round repairs on the extraction of the route before it,
 # but the nets it adds or moves are estimated from placement, and on the
 # crowded crossing of the spine and the centre column they come out of the
-# router two to four times longer than their pins' box. The next round
+# router several times longer than their pins' box. The next round
 # repairs them on their extracted wires. On the route of run sel-1 the
-# rounds took setup at SS from -601.0 to -367.3 ps (first, run sel-1) and
-# to -314.6 ps (second, run sel-1e2, the stage run again by hand). Another
-# round is asked for while the last one gained at least 5 ps of worst setup
-# slack at SS or 5% of its total, up to the limit below.
-set eco_rounds_max  3
+# rounds took setup at SS from -601.0 to -367.3 ps (first, run sel-1e) and
+# to -314.6 ps (second, run sel-1e2, the stage run again by hand); a third
+# (run sel-1e3) left -349.7 ps and a route stalled at 1,180 violations
+# after 60 passes, so two rounds are the limit. Another round is asked for
+# while the last one gained at least 5 ps of worst setup slack at SS or 5%
+# of its total.
+set eco_rounds_max  2
 set eco_gain_ps     5.0
 set eco_gain_share  0.05
 set eco_round 1
