@@ -127,6 +127,7 @@ sel-1e2-signoff      bc58155     final    -314.6     -117,400    -1.0 FF     \- 
 own-checks-10        bc58155     final    -346.5     -346,686    -3.3 SS     \-          \-       \-            own-checks.rst
 sel-3                7838fac+    grt      -594.9     -259,078    -4.1 FF     2,293       \-       \-            hbu_top-anchors.rst
 sel-4                7838fac     grt      -386.4     -209,476    -32.6 FF    425         \-       \-            hbu_top-anchors.rst
+sel-4r               7838fac     route    -423.5     -230,281    -26.5 FF    425         0        12,286        hbu_top-anchors.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -182,7 +183,9 @@ synchronizer in shift mode at SS.
 
 Runs sel-3 and sel-4 are builds from synthesis with the spine registers of
 the outer pairs held in two positions before global placement; sel-3 puts
-them over the inner pair and was judged at the global route only.
+them over the inner pair and was judged at the global route only. Run
+sel-4r is sel-4's detailed route, its timing from the repair stage's
+extraction before any repair.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

@@ -95,7 +95,53 @@ in sel-1), and the age registers of the selection copies from ``exit_line``
 (-375.9 ps). Hold at FF rose to -32.6 ps on scan hops into the window; the
 repair stage repairs hold.
 
-4 Review
+4 Route and repair stage
+========================
+
+The detailed route of sel-4 (12 threads, while the landing checks ran
+beside it) ended clean in six passes: 55,489, 8,333, 6,897, 231, 7, 0
+(52 minutes). The repair stage then ran in the chain's rounds (make
+build/hbu_top/route_eco.odb; round 1 with the script of commit 8ce42d1,
+whose round limit read three, the later rounds with that of 3c19532; the
+repairs are the same). The figures are the stage's own FLW-1061 to FLW-1063
+lines on its extraction.
+
+===================================  ==================  ==================
+Figure, repair stage's extraction    sel-1               sel-4
+===================================  ==================  ==================
+setup at SS, routed                  -601.0 ps           -423.5 ps
+setup TNS at SS, routed              -281,145 ps         -230,281 ps
+hold at FF, routed                   -21.2 ps            -26.5 ps
+slew / capacitance pins, routed      \-                  2,160 / 11
+round 1, after repairs, estimated    -211.3 ps           -347.3 ps
+round 1, TNS estimated               \-                  -58,158 ps
+round 1, hold at FF, estimated       \-                  -16.2 ps
+round 1, nets routed again           \-                  27,148
+===================================  ==================  ==================
+
+Round 1 added 282 buffers for slew and capacitance, 22 for setup and 1,139
+hold buffers (1.8% of 12,455 um2 of cell area; SLVT 12.8% of 87,132
+cells), resized 827 cells and routed 27,148 nets again, 24,225 of them for
+lying near new or moved cells. That reroute fell 90,989, 11,909, 7,302,
+1,630, 886, 568, 385, 286, 263 and on to 2 violations after 22 passes (a
+short and a spacing on M2 and M3 in the spine beside bank 5's west edge,
+x = 469 to 471 um), and was still at 2 after 40 passes when this record
+was written; the stage, and with it the run, is still going. Since a round
+that ends unclean asks for no other, the chain will take no second round
+unless the route clears. Hold buffers take 1.8% of the cell area after
+sel-4's first round against 1.6% after sel-1's.
+
+On the routed database (before any repair) the classes at SS, in OpenSTA
+on the stage's extraction, are the window's fold registers into ``high``
+(-423.5 ps), the event counter ``count_updates`` from the lane op register
+(-417.2 ps, 32 endpoints), the core reset register's own enable loop and
+its loads (-378.4 ps, -370.2 ps into the spine valid registers, -351.9 ps
+into the selection copies), the age registers of the selection copies from
+``exit_line`` (-362.2 ps, 139 endpoints) and the readback data from the
+banks' ``rdb_valid`` (-324.1 ps, 256 endpoints). The bank status and
+outer-lane classes are not among them.
+
+5 Review
 ========
 
 The placement was reviewed by a reviewer who had no part in it, on the
@@ -107,7 +153,7 @@ spine registers). The script was corrected for the fault and the second
 risk after sel-4 (it stops on a netlist without spine registers, tried on
 sel-1's floorplan); no placement run has used the corrected script yet.
 
-5 Core reset copies (prepared, not built)
+6 Core reset copies (prepared, not built)
 ========================================
 
 On sel-4's global route the synchronous core reset leads: ``core_rst`` is
@@ -132,11 +178,11 @@ hbu_clkrst; the whole-top equivalence was left undecided. The patch has
 not been through placement, and its reset input and ``ctl_phase`` now
 reach 20 registers.
 
-6 Not run
+7 Not run
 =========
 
-Run sel-3 was judged at the global route only. Run sel-4 was taken on
-through the detailed route and the repair stage in rounds; their figures
-are added to this record when they end. No ``make signoff`` from an empty
+Run sel-3 was judged at the global route only. Run sel-4's repair stage
+had not ended when this record was written, so it has no final stage,
+sign-off or own checks yet. No ``make signoff`` from an empty
 build folder was run, and the bank was not built again (its RTL did not
 change).

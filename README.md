@@ -56,7 +56,7 @@ earlier run. The latest signed-off unit figures are those of run sel-1e2
 (the top of commit 9bd8218 built from synthesis, with two rounds of the
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
 bc58155). The latest build is run sel-4 (commit 7838fac, spine registers
-placed by the data flow), judged so far at the global route.
+placed by the data flow), recorded so far up to its detailed route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -186,9 +186,14 @@ placed by the data flow), judged so far at the global route.
   -486.3 to -386.4 ps at SS and from -98.0 to +0.8 ps at FF, and the
   overflow stays at that of sel-1 (425 against 422); the TNS is unchanged
   (-209.5 ns), because the event counter, the synchronous reset from the
-  west end and the age registers of the selection copies now lead. A
-  placement at 60% of the run (sel-3) doubled the lane wires over the
-  inner pairs and overflowed M6 (2,293). A review of the placement
+  west end and the age registers of the selection copies now lead. Its
+  detailed route ended clean in six passes (sel-4r), and on the repair
+  stage's extraction before any repair it reads -423.5 ps at SS (TNS
+  -230.3 ns) against -601.0 ps (-281.1 ns) for sel-1's route. The first
+  repair round's reroute of 27,148 nets was at 2 violations after 40
+  passes when this README was written and is still running, so sel-4 has
+  no final stage or sign-off yet. A placement at 60% of the run (sel-3)
+  doubled the lane wires over the inner pairs and overflowed M6 (2,293). A review of the placement
   (doc/design_review.rst, section 8) found one fault of coverage (the north
   banks' valid registers were not held) and two risks; the fault and the
   risk of a netlist without spine registers were corrected after sel-4
@@ -320,8 +325,12 @@ Every open item also stands in signoff/pending, with its figure.
   pairs' spine registers; on its global route (-386.4 ps at SS against
   -486.3 ps for sel-1) those classes leave the list and the event counter
   `count_updates`, the synchronous reset from `core_rst` at the west end
-  and the age registers of the selection copies lead. Its detailed route,
-  repair rounds and sign-off are not yet recorded. No repair runs on the
+  and the age registers of the selection copies lead; its detailed route
+  reads -423.5 ps before repair (sel-1: -601.0 ps), and its repair rounds
+  and sign-off are not yet recorded. The core reset held in 20 cycle-exact
+  copies beside their loads is prepared for the reset class
+  (runs/hbu_top-reset-1.patch, runs/hbu_top-anchors.rst, section 6), not
+  yet built. No repair runs on the
   global route in the chain: there it recovers about 180 ps (grt-repair-1)
   but does not end in bounded time. Nets near the crossing of the spine and
   the column are routed several times longer than their pins' box, which
