@@ -124,11 +124,12 @@ hold buffers (1.8% of 12,455 um2 of cell area; SLVT 12.8% of 87,132
 cells), resized 827 cells and routed 27,148 nets again, 24,225 of them for
 lying near new or moved cells. That reroute fell 90,989, 11,909, 7,302,
 1,630, 886, 568, 385, 286, 263 and on to 2 violations after 22 passes (a
-short and a spacing on M2 and M3 in the spine beside bank 5's west edge,
-x = 469 to 471 um), and was still at 2 after 40 passes when this record
-was written; the stage, and with it the run, is still going. Since a round
-that ends unclean asks for no other, the chain will take no second round
-unless the route clears. Hold buffers take 1.8% of the cell area after
+short and a spacing on M2 and M3 in the spine, x = 469 to 471 um, near
+bank 5), and stayed at 2 through pass 53, whose stubborn-tile search ran
+over 30 minutes. The stage was stopped there as not converging, so it
+wrote no database, and sel-4 has no repaired, final or signed-off layout.
+Its clean detailed route is kept for a repair stage that reroutes the
+nets named by leftover markers. Hold buffers take 1.8% of the cell area after
 sel-4's first round against 1.6% after sel-1's.
 
 On the routed database (before any repair) the classes at SS, in OpenSTA
@@ -182,7 +183,7 @@ reach 20 registers.
 =========
 
 Run sel-3 was judged at the global route only. Run sel-4's repair stage
-had not ended when this record was written, so it has no final stage,
-sign-off or own checks yet. No ``make signoff`` from an empty
+was stopped in its first round, so it has no final stage, sign-off or own
+checks. No ``make signoff`` from an empty
 build folder was run, and the bank was not built again (its RTL did not
 change).

@@ -56,7 +56,8 @@ earlier run. The latest signed-off unit figures are those of run sel-1e2
 (the top of commit 9bd8218 built from synthesis, with two rounds of the
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
 bc58155). The latest build is run sel-4 (commit 7838fac, spine registers
-placed by the data flow), recorded so far up to its detailed route.
+placed by the data flow), whose repair stage was stopped in its first
+round.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -190,9 +191,9 @@ placed by the data flow), recorded so far up to its detailed route.
   detailed route ended clean in six passes (sel-4r), and on the repair
   stage's extraction before any repair it reads -423.5 ps at SS (TNS
   -230.3 ns) against -601.0 ps (-281.1 ns) for sel-1's route. The first
-  repair round's reroute of 27,148 nets was at 2 violations after 40
-  passes when this README was written and is still running, so sel-4 has
-  no final stage or sign-off yet. A placement at 60% of the run (sel-3)
+  repair round's reroute of 27,148 nets stayed at 2 violations from pass
+  22 to pass 53 and was stopped as not converging, so sel-4 has no
+  repaired, final or signed-off layout. A placement at 60% of the run (sel-3)
   doubled the lane wires over the inner pairs and overflowed M6 (2,293). A review of the placement
   (doc/design_review.rst, section 8) found one fault of coverage (the north
   banks' valid registers were not held) and two risks; the fault and the
@@ -326,8 +327,9 @@ Every open item also stands in signoff/pending, with its figure.
   -486.3 ps for sel-1) those classes leave the list and the event counter
   `count_updates`, the synchronous reset from `core_rst` at the west end
   and the age registers of the selection copies lead; its detailed route
-  reads -423.5 ps before repair (sel-1: -601.0 ps), and its repair rounds
-  and sign-off are not yet recorded. The core reset held in 20 cycle-exact
+  reads -423.5 ps before repair (sel-1: -601.0 ps); its first repair
+  round's reroute stalled at 2 violations and was stopped, so it has no
+  sign-off. The core reset held in 20 cycle-exact
   copies beside their loads is prepared for the reset class
   (runs/hbu_top-reset-1.patch, runs/hbu_top-anchors.rst, section 6), not
   yet built. No repair runs on the
