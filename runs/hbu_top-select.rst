@@ -272,8 +272,9 @@ its input is written as its result. The rule was exercised outside the
 flow on the three rounds' figures above: it keeps rounds 1 and 2, asks
 for no third after round 2 by the limit, and rejects round 3's figures.
 With the stage's repairs unchanged, its two rounds on sel-1's route are
-the runs sel-1e and sel-1e2; the chain as committed has not yet been run
-from a route.
+the runs sel-1e and sel-1e2. The chain was then run from the route of
+sel-4, where its first round stalled (runs/hbu_top-anchors.rst,
+section 4).
 
 ``signoff run signoff/hbu_top.toml`` on sel-1e2 after the final stage
 (runs/sel-1e2-signoff.txt; the final database equals the repair stage's)

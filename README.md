@@ -377,8 +377,11 @@ Every open item also stands in signoff/pending, with its figure.
 - The repair stage after detailed routing is in the top's chain since
   e4fd2da and runs in rounds since 8ce42d1 (at most two); it was run on
   saved stages only, not yet in a `make signoff` from an empty build
-  folder, and the chain as committed has not yet run from a route (its two
-  rounds on sel-1's route are sel-1e and sel-1e2, with the same repairs).
+  folder. Its two rounds on sel-1's route are sel-1e and sel-1e2, with the
+  same repairs; from sel-4's route the chain's first round did not end,
+  because its reroute stalled at 2 violations (stopped after pass 53), and
+  a third round by hand on sel-1 stalled at 1,180 (sel-1e3). The stage
+  does not yet reroute the nets named by leftover markers.
   Its slew repair leaves 1,276 pins over the limit at SS on its own
   extraction in sel-1e2, whose sign-off counts 1,251 and one pin over its
   capacitance limit. On its output in sel-1e2 the flat timing check reads
