@@ -462,10 +462,63 @@ foreach net [dict values $touched] {
     }
 }
 
+# The reroute is capped at 24 passes. On the route of run sel-4 the first
+# round's reroute (27,148 nets) came down to 2 violations by pass 21 and
+# held them until it was stopped in pass 53, the stubborn-tile passes
+# taking up to 30 minutes each; sel-1e3 stalled likewise at 1,180.
+set eco_route_passes 24
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]
+    && $::env(DETAILED_ROUTE_END_ITERATION) < $eco_route_passes} {
+    set eco_route_passes $::env(DETAILED_ROUTE_END_ITERATION)
+}
 set drc_report $::env(REPORTS_DIR)/${stage}_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 \
+    -droute_end_iter $eco_route_passes]
 eco_route $route_args
+
+# Nets named by the markers of a stalled reroute
+# The markers left after the capped passes name the signal nets of a short
+# or a spacing violation (in sel-4's first round a short on M2 and one
+# against VDD on M4 in the spine beside bank 5). Those nets lose their
+# wires and are routed again from their guides, at most twice. The report
+# is read whole; a marker that names no signal net leaves the loop.
+proc eco_marker_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $name $net
+        }
+    }
+    return [dict values $nets]
+}
+proc eco_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all {violation type} [read $channel]]
+    close $channel
+    return $count
+}
+for {set retry 1} {$retry <= 2 && [eco_markers $drc_report] > 0} {incr retry} {
+    set nets [eco_marker_nets $drc_report]
+    if {![llength $nets]} break
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 1079 "[eco_markers $drc_report] routing violations left; [llength $nets] nets named by them routed again without their wires (retry $retry)"
+    eco_route $route_args
+}
 
 # Rerouted nets can break the antenna rules again
 set antenna_rounds 0
@@ -483,12 +536,7 @@ if {![design_is_routed]} {
     utl::error FLW 1074 "nets left unrouted by the repair stage"
 }
 
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all {violation type} [read $channel]]
-    close $channel
-}
+set markers [eco_markers $drc_report]
 # The top's routed database carries the violations of its capped route,
 # so they are reported here and judged at sign-off.
 if {$markers > 0 || $antenna_nets > 0} {
