@@ -711,3 +711,66 @@ found from an outer pair also reaches another pair's bank (case 10). On
 the floorplan of run sel-4 it holds 1,064 registers; on the floorplan of
 run sel-1, which has no spine registers, it stops with FLW-1098. No
 placement run has used this version yet. Case 8 is an open risk.
+
+9 Review of the core reset copies
+=================================
+
+The synchronous core reset is held in 20 registers instead of one. Each is
+loaded like the former ``core_rst`` (on ``core_clk`` when ``ctl_phase`` is
+high, from the core synchronizer) and drives one group of loads: the
+ingress, the ready gating of the ports, the window, the dispatcher, each of
+the four dispatch slices, the readback, the event counters, the two outer
+spine pairs and the reset stage of each bank. On the detailed route of run
+sel-4 the single register's enable loop missed setup at SS by 378.4 ps and
+its loads by up to 370.2 ps, because its net spanned the die. A reviewer who
+had no part in the change read it against the requirements and the plan,
+simulated it at RTL and synthesized it with the flow's synthesis step. No
+placement, gate-level simulation or crossing check was run for the review.
+
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| No.  | Case                                       | Severity | Result                                                 | Covered by                       |
++======+============================================+==========+========================================================+==================================+
+| 1    | Every copy against the former register.    | none     | Same clock, enable and data. The unit bench of the     | tb_clkrst, top testbench         |
+|      |                                            |          | reset block compares every copy with ``core_rst`` at   |                                  |
+|      |                                            |          | every edge through release, offsets of the two resets, |                                  |
+|      |                                            |          | shift and the scan bypass. The top testbench gives the |                                  |
+|      |                                            |          | same figures as before the change.                     |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 2    | Power-up before the first load.            | none     | Each copy holds its own power-up value until the first |                                  |
+|      |                                            |          | edge with ``ctl_phase`` high, at most two edges, well  | reading; RTL simulation          |
+|      |                                            |          | inside the 16-cycle minimum reset.                     |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 3    | Each former load takes exactly one copy.   | none     | Only the ingress keeps ``core_rst``. A fan-out walk of | synthesized netlist              |
+|      |                                            |          | the synthesized netlist finds each copy driving only   |                                  |
+|      |                                            |          | its own group.                                         |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 4    | Synthesis keeps the copies.                | none     | All 20 kept. Without the keep attribute they merge     | flow synthesis                   |
+|      |                                            |          | into one; before the change ``core_rst`` was already   |                                  |
+|      |                                            |          | merged into ``port_rst``.                              |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 5    | Crossings and scan.                        | none     | Plain ``core_clk`` registers, swapped to scan flops;   | reading of the flow scripts      |
+|      |                                            |          | the stitch stops (FLW-1026) before a chain could end   |                                  |
+|      |                                            |          | on a synchronizer stage.                               |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 6    | The hop to the copies.                     | risk     | ``ctl_phase`` now reaches 31 registers and the         | open; the next placement run     |
+|      |                                            |          | synchronizer output 22, each within one cycle and up   |                                  |
+|      |                                            |          | to about 400 um from the clock root.                   |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 7    | The bound copy check.                      | note     | Caught all three faults injected (a copy without its   | top testbench with bound checks  |
+|      |                                            |          | enable, one with an inverted enable, one loaded a      |                                  |
+|      |                                            |          | cycle late). It compares values only, so a load moved  |                                  |
+|      |                                            |          | to another copy passes it, and it runs only in the     |                                  |
+|      |                                            |          | bench with bound checks (coverage and mutants).        |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+| 8    | Documentation.                             | fault    | Section 2.2 and the flop table of section 3.4 of the   | fixed with the change            |
+|      |                                            |          | plan still showed one register after each synchronizer |                                  |
+|      |                                            |          | and 24 clock and reset flops.                          |                                  |
++------+--------------------------------------------+----------+--------------------------------------------------------+----------------------------------+
+
+Case 8 is fixed in the plan with the change. Case 6 is an open risk until a
+placement run times the two nets. After the review the copy check was bound
+in the reset block instead of the top, because the mutant runs build the
+bench on a flattened netlist where the load pins it named do not exist. It
+now compares the copies where they leave the reset block, so the wiring to
+each load rests on case 3 alone. It was seen failing on a copy without its
+enable in that form too.

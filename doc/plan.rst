@@ -249,8 +249,14 @@ at FF for hold.
 ----------
 
 ``core_rst_n`` and ``ctl_rst_n`` each enter their own ``hbu_reset_sync``
-(asynchronous assertion, bypassed when ``scan_mode`` is high), followed by one
-plain flop, so the logic sees each reset assert and release on a clock edge.
+(asynchronous assertion, bypassed when ``scan_mode`` is high), followed by
+plain flops, so the logic sees each reset assert and release on a clock edge.
+The control reset takes one flop. The core reset is held in 20 flops loaded
+alike, one for each group of loads (ingress, port ready gating, window,
+dispatcher, each of the four dispatch slices, readback, event counters, each
+outer spine pair and each bank's reset stage), so that no reset net has to
+cross the die in the cycle after it. The flops carry the keep attribute,
+because synthesis otherwise merges them into one.
 Every other flop has a synchronous reset because the ASAP7 scan flops have no
 asynchronous reset. The banks get ``core_rst`` through two more flops each.
 Every ready output is gated by the synchronized reset of its logic, so no port
@@ -415,10 +421,10 @@ exit buffer (8 x 268)                           2,144   781
 lane registers                                  544     198
 dispatch selection copies (4 x 180)             720     262
 readback beat buffer and output                 1,300   473
-registers, AXI slave, event counters            340     124
-clock and reset                                 24      9
+registers, AXI slave, event counters            351     128
+clock and reset                                 43      16
 spine registers of the outer pairs              1,064   388
-total                                           9,392   3,423
+total                                           9,422   3,434
 ==============================================  ======  ==========
 
 The window, exit buffer, dispatch and lane registers hold about 5,500 flops

@@ -15,6 +15,12 @@ module hbu_clkrst #(
   output logic                 core_rst,
   output logic                 core_rst_ctl,
   output logic                 port_rst,
+  output logic                 window_rst,
+  output logic                 dispatch_rst,
+  output logic [3:0]           slice_rst,
+  output logic                 readback_rst,
+  output logic                 events_rst,
+  output logic [1:0]           outer_rst,
   output logic                 ctl_rst,
   output logic [NUM_BANKS-1:0] bank_rst_n
 );
@@ -33,6 +39,10 @@ module hbu_clkrst #(
   // The core reset changes only at ctl_clk edges, where a ctl_clk copy of it
   // changes too. The AXI ready outputs are gated by that copy, so they need
   // no path from a core_clk register inside the AXI output budget.
+  // Every copy of core_rst below is kept, and core_rst itself too, because
+  // a register without the attribute is merged into a kept one of the same
+  // inputs.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (ctl_phase) begin
       core_rst <= ~core_sync_n;
@@ -51,6 +61,29 @@ module hbu_clkrst #(
       port_rst <= ~core_sync_n;
     end
   end
+
+  // Copies of the core reset
+  // One register per load group, loaded exactly as core_rst, so that it can
+  // be placed beside its loads and no reset net crosses the die in a cycle.
+  // Each copy holds its value through its own output.
+  localparam int COPIES = 10;
+
+  logic [COPIES-1:0] copy_rst;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic rst;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (ctl_phase) begin
+        rst <= ~core_sync_n;
+      end
+    end
+
+    assign copy_rst[c] = rst;
+  end
+
+  assign {outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst} = copy_rst;
 
   // Phase divider
   // The phase is forced high only while both synchronizers hold their reset,
@@ -82,13 +115,22 @@ module hbu_clkrst #(
 
   // Bank reset pipeline
   // Each bank has its own register pair, kept through synthesis, so that
-  // every bank gets a separate driver on the spine.
+  // every bank gets a separate driver on the spine. The pair starts from a
+  // copy of core_rst of its own.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_reset
+    logic core_rst_copy;
     logic stage;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      stage         <= ~core_rst;
+      if (ctl_phase) begin
+        core_rst_copy <= ~core_sync_n;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      stage         <= ~core_rst_copy;
       bank_rst_n[b] <= stage;
     end
   end

@@ -7,6 +7,7 @@ module hbu_dispatch #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic [3:0]             slice_rst,
   input  logic                   scan_en,
 
   input  logic [3:0]             exit_valid,
@@ -60,7 +61,8 @@ module hbu_dispatch #(
   // The copies agree in every cycle on every register that is read. They
   // stay apart in synthesis only because each copy's registers feed back on
   // their own state, so a sequential merge of equal registers would fold
-  // them into one again.
+  // them into one again. Each slice copy is reset from a core reset register
+  // of its own (slice_rst), so that the reset need not cross the spine.
   localparam int SLICES      = 4;
   localparam int DELTA_SLICE = 256 / SLICES;
   localparam int CARE_BITS   = 8*8 + 8*8 + 8*3 + NUM_BANKS*4 + 8 + 4;
@@ -125,7 +127,7 @@ module hbu_dispatch #(
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     hbu_dispatch_select #(.NUM_BANKS(NUM_BANKS)) u_select (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (slice_rst[s]),
       .entry_clk        (entry_clk),
       .exit_valid       (exit_valid),
       .exit_line        (exit_line),

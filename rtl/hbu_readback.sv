@@ -121,30 +121,22 @@ module hbu_readback #(
   // The next word is formed for both outcomes of the handshake, the beat
   // held and the beat after it, so that rb_ready, which arrives late in its
   // input budget, only picks one of two words.
+  // The arriving data is ORed in by index alone, without the banks' valid
+  // bits, which come late from the far banks. This is exact because a bank
+  // drives zero data when not valid and a beat never arrives into a filled
+  // slot, as one readback is outstanding at a time.
   logic [255:0] held_data;
   logic [255:0] after_data;
+  logic         held_arriving;
+  logic         after_arriving;
 
-  always_comb begin
-    held_data = '0;
-    if (filled_arrived[rb_beat]) begin
-      if (beat_in && arrive_index == rb_beat) begin
-        held_data = beat_data;
-      end else begin
-        held_data = slot_data[rb_beat];
-      end
-    end
-  end
+  assign held_arriving  = arrive_index == rb_beat;
+  assign after_arriving = arrive_index == beat_after;
 
-  always_comb begin
-    after_data = '0;
-    if (filled_arrived[beat_after]) begin
-      if (beat_in && arrive_index == beat_after) begin
-        after_data = beat_data;
-      end else begin
-        after_data = slot_data[beat_after];
-      end
-    end
-  end
+  assign held_data  = ({256{filled[rb_beat]}} & slot_data[rb_beat])
+                    | ({256{held_arriving}} & beat_data);
+  assign after_data = ({256{filled[beat_after]}} & slot_data[beat_after])
+                    | ({256{after_arriving}} & beat_data);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -52,10 +52,18 @@ module hbu_top (
   // Clocks and resets
   // ==========================================================================
 
+  // The core reset is held in one register per load group, and core_rst
+  // itself serves the ingress.
   logic                 ctl_clk;
   logic                 core_rst;
   logic                 core_rst_ctl;
   logic                 port_rst;
+  logic                 window_rst;
+  logic                 dispatch_rst;
+  logic [3:0]           slice_rst;
+  logic                 readback_rst;
+  logic                 events_rst;
+  logic [1:0]           outer_rst;
   logic                 ctl_rst;
   logic [NUM_BANKS-1:0] bank_rst_n;
 
@@ -70,6 +78,12 @@ module hbu_top (
     .core_rst     (core_rst),
     .core_rst_ctl (core_rst_ctl),
     .port_rst     (port_rst),
+    .window_rst   (window_rst),
+    .dispatch_rst (dispatch_rst),
+    .slice_rst    (slice_rst),
+    .readback_rst (readback_rst),
+    .events_rst   (events_rst),
+    .outer_rst    (outer_rst),
     .ctl_rst      (ctl_rst),
     .bank_rst_n (bank_rst_n)
   );
@@ -233,7 +247,7 @@ module hbu_top (
 
   hbu_window u_window (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (window_rst),
     .scan_en        (scan_en),
     .age_limit      (age_limit),
     .flush_all      (flush_all),
@@ -275,7 +289,8 @@ module hbu_top (
 
   hbu_dispatch #(.NUM_BANKS(NUM_BANKS)) u_dispatch (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (dispatch_rst),
+    .slice_rst      (slice_rst),
     .scan_en        (scan_en),
     .exit_valid     (exit_valid),
     .exit_op        (exit_op),
@@ -297,7 +312,7 @@ module hbu_top (
 
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) u_readback (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (readback_rst),
     .scan_en        (scan_en),
     .rb_accept      (rb_accept),
     .rb_busy        (rb_busy),
@@ -317,7 +332,7 @@ module hbu_top (
 
   hbu_events u_events (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (events_rst),
     .evt_clear     (evt_clear),
     .evt_atomics   (evt_atomics),
     .evt_beat      (evt_beat),
@@ -384,7 +399,7 @@ module hbu_top (
     assign lane1_load = pair_valid[1] | pair_valid[3];
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (outer_rst[side]) begin
         outer_valid[side] <= '0;
       end else begin
         outer_valid[side] <= pair_valid;

@@ -70,7 +70,6 @@ module hbu_window (
   logic [ENTRIES-1:0][4:0]               age;
   logic [ENTRIES-1:0]                    due_age;
   logic [ENTRIES-1:0][7:0]               peak;
-  logic [ENTRIES-1:0]                    high;
   logic [ENTRIES-1:0]                    stale;
   logic [PAIRS-1:0]                      older;
   logic [ENTRIES-1:0][COUNTERS-1:0][7:0] delta;
@@ -199,6 +198,21 @@ module hbu_window (
     for (int l = 0; l < LANES; l++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         victim[l][e] = lane_miss[l] & ~slot_hit[e] & |(miss_rank[l] & slot_place[e]);
+      end
+    end
+  end
+
+  // Near-saturation flag
+  // The flag is reduced here from the stored deltas, which the fold writes
+  // under the same enable a registered flag would have, to keep the
+  // reduction over 32 counters out of the fold adders' cycle.
+  logic [ENTRIES-1:0] high;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      high[e] = 1'b0;
+      for (int j = 0; j < COUNTERS; j++) begin
+        high[e] = high[e] | (delta[e][j][7] & delta[e][j][6]);
       end
     end
   end
@@ -389,7 +403,6 @@ module hbu_window (
   logic [LANES-1:0][COUNTERS-1:0]              fold_counter;
   logic [ENTRIES-1:0][COUNTERS-1:0][LANES-1:0] fold_enable;
   logic [ENTRIES-1:0][COUNTERS-1:0][7:0]       fold_sum;
-  logic [ENTRIES-1:0]                          fold_high;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -399,7 +412,6 @@ module hbu_window (
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      fold_high[e] = 1'b0;
       for (int j = 0; j < COUNTERS; j++) begin
         logic [7:0] incoming;
         incoming = '0;
@@ -408,7 +420,6 @@ module hbu_window (
           incoming             = incoming | (fold_incr[l] & {8{fold_enable[e][j][l]}});
         end
         fold_sum[e][j] = (delta[e][j] & {8{~fold_fresh[e]}}) + incoming;
-        fold_high[e]   = fold_high[e] | (fold_sum[e][j][7] & fold_sum[e][j][6]);
       end
     end
   end
@@ -431,17 +442,11 @@ module hbu_window (
     assign delta[e] = entry_delta;
   end
 
-  // Near-saturation flag
-  // The fold stage writes the flag, and the allocation stage marks it stale
-  // when it restarts the entry until the next fold, so neither stage has to
-  // select on the other's late result.
+  // Stale flags
+  // A restarted entry holds the old line's deltas until its first fold, so
+  // its near-saturation flag is masked until then.
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (fold_valid[e]) begin
-          high[e] <= fold_high[e];
-        end
-      end
       stale <= refresh | (stale & ~fold_valid);
     end
   end

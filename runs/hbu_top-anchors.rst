@@ -154,14 +154,14 @@ spine registers). The script was corrected for the fault and the second
 risk after sel-4 (it stops on a netlist without spine registers, tried on
 sel-1's floorplan); no placement run has used the corrected script yet.
 
-6 Core reset copies (prepared, not built)
-========================================
+6 Core reset copies
+==================
 
 On sel-4's global route the synchronous core reset leads: ``core_rst`` is
 one register beside the reset port at the west end, and its path through
 eight buffers into ``u_dispatch.g_slice[1].u_select.care_state[175]`` in
 the centre misses by 379.0 ps at SS; its own enable loop, over the same
-net, by 377.2 ps. runs/hbu_top-reset-1.patch holds the reset in 20
+net, by 377.2 ps. The RTL now holds the reset in 20
 registers, each loaded exactly like ``core_rst`` and holding through its
 own output: one for the ingress, the port gating, the window, the dispatch,
 each of the four selection slices, the readback, the event counters, each
@@ -175,8 +175,10 @@ per 1,000 cycles), the four-state reset check and the back-end unit
 benches pass, and a bound check that every copy equals ``core_rst`` was
 seen failing on two altered copies (one without its enable, one with a
 wrong input). An induction proof that the copies stay equal passed on
-hbu_clkrst; the whole-top equivalence was left undecided. The patch has
-not been through placement, and its reset input and ``ctl_phase`` now
+hbu_clkrst; the whole-top equivalence was left undecided. The change was
+first prepared as a patch and is in the RTL since it passed an independent
+review (doc/design_review.rst, section 9). It has not been through a layout
+yet, and its reset input and ``ctl_phase`` now
 reach 20 registers.
 
 7 Not run

@@ -203,6 +203,112 @@ module hbu_spine_check (
 endmodule
 
 // ============================================================================
+// Top: core reset copies
+// ============================================================================
+
+// Every load group takes the core reset from a register of its own, loaded
+// like core_rst. Each copy must equal core_rst in every cycle from the
+// first edge that loads them, which is the first with ctl_phase high. The
+// check is bound in hbu_clkrst at the copies' outputs, because the mutant
+// runs build this bench on a flattened netlist, where paths into the top's
+// instances do not resolve.
+module hbu_reset_copy_check #(
+  parameter int COPIES = 19
+) (
+  input logic              clk,
+  input logic              ctl_phase,
+  input logic              core_rst,
+  input logic [COPIES-1:0] copy_rst
+);
+
+  logic loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded) begin
+      for (int c = 0; c < COPIES; c++) begin
+        if (copy_rst[c] !== core_rst)
+          hbu_tb.error($sformatf("reset_copy: copy %0d holds %b, core_rst %b", c, copy_rst[c], core_rst));
+      end
+    end
+    loaded = loaded | (ctl_phase === 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
+// Top: event counters behind their event registers
+// ============================================================================
+
+// The counters must show, one cycle late, what counters fed straight from
+// the events would show, and read zero at the edge after a reset or clear
+// as those would. The reference is the direct count, zeroed like the
+// registered count.
+module hbu_event_delay_check (
+  input logic             clk,
+  input logic             rst,
+  input logic             evt_clear,
+  input logic [5:0][3:0]  events,
+  input logic [5:0][31:0] counts
+);
+
+  logic [5:0][31:0] direct;
+  logic [5:0][31:0] delayed;
+  logic             loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded) begin
+      for (int c = 0; c < 6; c++) begin
+        if (counts[c] !== delayed[c])
+          hbu_tb.error($sformatf("event_delay: counter %0d holds %0d, %0d expected", c, counts[c], delayed[c]));
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      delayed[c] = (rst || evt_clear) ? 32'd0 : direct[c];
+      direct[c]  = (rst || evt_clear) ? 32'd0 : direct[c] + 32'(events[c]);
+    end
+    loaded = loaded | (rst === 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
+// Readback: bypass without the banks' valid bits
+// ============================================================================
+
+// The response register takes the arriving beat by index alone, so a bank
+// must drive zero data whenever its valid is low, and a beat must never
+// arrive into a filled slot. Both are judged from the first reset on.
+module hbu_readback_beat_check #(
+  parameter int NUM_BANKS = 8
+) (
+  input logic                     clk,
+  input logic                     rst,
+  input logic [NUM_BANKS-1:0]     rdb_valid,
+  input logic [256*NUM_BANKS-1:0] rdb_data,
+  input logic                     beat_in,
+  input logic [1:0]               arrive_index,
+  input logic [3:0]               filled
+);
+
+  logic loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded && rst === 1'b0) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (rdb_valid[b] !== 1'b1 && rdb_data[256*b +: 256] !== '0)
+          hbu_tb.error($sformatf("readback_bank_zero: bank %0d drives %h with rdb_valid %b",
+                                 b, rdb_data[256*b +: 256], rdb_valid[b]));
+      end
+      if (beat_in !== 1'b0 && filled[arrive_index] !== 1'b0)
+        hbu_tb.error($sformatf("readback_slot_free: beat arrives into slot %0d, filled %b",
+                               arrive_index, filled));
+    end
+    loaded = loaded | (rst === 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -265,4 +371,42 @@ bind hbu_top hbu_spine_check u_spine_check (
   .clk          (core_clk),
   .drained_next (drained_next),
   .outer_valid  (outer_valid)
+);
+
+// Copies by number: 0 port, 1 window, 2 dispatch master selection, 3 to 6
+// dispatch slice selections, 7 readback, 8 events, 9 and 10 west and east
+// spine registers, 11 to 18 bank reset stages
+bind hbu_clkrst hbu_reset_copy_check #(
+  .COPIES (19)
+) u_reset_copy_check (
+  .clk       (core_clk),
+  .ctl_phase (ctl_phase),
+  .core_rst  (core_rst),
+  .copy_rst  ({g_bank_reset[7].core_rst_copy, g_bank_reset[6].core_rst_copy,
+               g_bank_reset[5].core_rst_copy, g_bank_reset[4].core_rst_copy,
+               g_bank_reset[3].core_rst_copy, g_bank_reset[2].core_rst_copy,
+               g_bank_reset[1].core_rst_copy, g_bank_reset[0].core_rst_copy,
+               outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst, port_rst})
+);
+
+// Counters by number: 0 atomics, 1 beats, 2 stalls, 3 hits, 4 updates,
+// 5 reads
+bind hbu_events hbu_event_delay_check u_delay_check (
+  .clk       (clk),
+  .rst       (rst),
+  .evt_clear (evt_clear),
+  .events    ({4'(evt_read), 4'(evt_updates), 4'(evt_hits), 4'(evt_stall), 4'(evt_beat), 4'(evt_atomics)}),
+  .counts    ({count_reads, count_updates, count_hits, count_stalls, count_beats, count_atomics})
+);
+
+bind hbu_readback hbu_readback_beat_check #(
+  .NUM_BANKS (NUM_BANKS)
+) u_beat_check (
+  .clk          (clk),
+  .rst          (rst),
+  .rdb_valid    (rdb_valid),
+  .rdb_data     (rdb_data),
+  .beat_in      (beat_in),
+  .arrive_index (arrive_index),
+  .filled       (filled)
 );

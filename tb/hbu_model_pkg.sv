@@ -270,26 +270,26 @@ package hbu_model_pkg;
     // All transfers of one core_clk edge
     // ------------------------------------------------------------------------
     // Order at one edge: commands due at their sample edge S are looked up,
-    // EVENT_CLEAR zeroes the event counters ahead of the edge's own events
-    // (which then count only as possible), the beat is applied, the readback
-    // request takes its snapshot, and CLEAR zeroes the array last.
+    // the beat is applied, the readback request takes its snapshot, and CLEAR
+    // zeroes the array last. EVENT_CLEAR zeroes the event counters after the
+    // edge's own events, because every event counter reads 0 after S.
     function line_t edge_transfers(longint unsigned edge_number,
                                    bit beat, bit [3:0] valid, bit [55:0] addresses, bit [31:0] increments,
                                    bit stall, bit stall_certain, bit read_done,
                                    bit request, int line, bit clear,
                                    output bit [2:0] commands);
       line_t snapshot;
-      bit certain;
-      snapshot = 0;
-      commands = commands_due(edge_number);
-      certain  = !commands[CMD_EVENT_CLEAR];
-      if (commands[CMD_EVENT_CLEAR]) clear_events(edge_number > last_beat_edge + 200);
+      longint unsigned previous_beat;
+      snapshot      = 0;
+      previous_beat = last_beat_edge;
+      commands      = commands_due(edge_number);
       if (beat) begin
-        accept_beat(valid, addresses, increments, certain);
+        accept_beat(valid, addresses, increments, 1);
         last_beat_edge = edge_number;
       end
-      if (stall) count_event(EVT_STALLS, 1, certain && stall_certain);
-      if (read_done) count_event(EVT_READS, 1, certain);
+      if (stall) count_event(EVT_STALLS, 1, stall_certain);
+      if (read_done) count_event(EVT_READS, 1, 1);
+      if (commands[CMD_EVENT_CLEAR]) clear_events(edge_number > previous_beat + 200);
       if (request) snapshot = read_line(line, clear);
       if (commands[CMD_CLEAR]) foreach (counter[bin]) counter[bin] = 0;
       return snapshot;

@@ -1992,6 +1992,276 @@ module hbu_tb;
   endtask
 
   // ==========================================================================
+  // Event counts around EVENT_CLEAR
+  // ==========================================================================
+  // An EVENT_CLEAR sampled at edge S drops the events of every edge up to
+  // and including S and counts those of later edges. Beats, stalls and the
+  // last readback beat fall at S - 1, S and S + 1, and the model counts them.
+  // Hits and updates fall in cycles that the ports do not show, so each round
+  // keeps them after S: up to S a beat only opens an entry on an unused line,
+  // no line takes a beat AGE_LIMIT or more cycles after its entry opened, and
+  // at most six lines are used. Each entry then leaves after S as one update.
+  // Increments of at most 2 over 12 beats keep every delta under 192.
+  localparam int ROUND_LINES      = 6;
+  localparam int ROUND_AGE        = 16;
+  localparam int ROUND_LINE_BEATS = 12;
+
+  int              round_lines [ROUND_LINES];
+  bit              round_open  [ROUND_LINES];
+  longint unsigned round_start [ROUND_LINES];
+  int              round_beats [ROUND_LINES];
+  int              round_entries;
+  int              placed_events [3][3];
+  string           placed_names [3] = '{"beat", "stall", "last readback beat"};
+
+  function automatic bit round_usable(int index, longint unsigned target, bit after_sample);
+    if (!round_open[index]) return 1;
+    return after_sample && target - round_start[index] < ROUND_AGE && round_beats[index] < ROUND_LINE_BEATS;
+  endfunction
+
+  function automatic int round_free_lines();
+    int count;
+    count = 0;
+    foreach (round_open[index]) if (!round_open[index]) count++;
+    return count;
+  endfunction
+
+  // Beat for the target edge, on one unused line up to S
+  function automatic void round_beat(longint unsigned target, bit after_sample);
+    int usable [$];
+    int index;
+    in_valid = 0;
+    foreach (round_lines[candidate])
+      if (round_usable(candidate, target, after_sample)) usable.push_back(candidate);
+    if (usable.size() == 0) return;
+    index = usable[below(usable.size())];
+    in_valid = 4'(1 + below(15));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (after_sample) index = usable[below(usable.size())];
+      in_bin[14 * lane +: 14] = 14'(round_lines[index] * COUNTERS + int'(below(COUNTERS)));
+      in_incr[8 * lane +: 8]  = 8'(below(3));
+    end
+  endfunction
+
+  // Window entries and hits of an accepted beat
+  function automatic int round_accept(longint unsigned edge_taken, bit [3:0] valid, bit [55:0] addresses);
+    bit        seen [ROUND_LINES];
+    bit [13:0] bin;
+    int        hits;
+    hits = 0;
+    foreach (seen[index]) seen[index] = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!valid[lane]) continue;
+      bin = lane_bin(addresses, lane);
+      foreach (round_lines[index]) begin
+        if (seen[index] || int'(bin[13:5]) != round_lines[index]) continue;
+        seen[index] = 1;
+        if (round_open[index]) begin
+          hits++;
+          round_beats[index]++;
+        end else begin
+          round_open[index]  = 1;
+          round_start[index] = edge_taken;
+          round_beats[index] = 1;
+          round_entries++;
+        end
+      end
+    end
+    return hits;
+  endfunction
+
+  task automatic expect_event_counts(string where, longint unsigned hits, longint unsigned updates);
+    bit [31:0] value;
+    longint unsigned expected;
+    for (int index = 0; index < EVENTS; index++) begin
+      reg_read(event_address(index), value);
+      if (index == EVT_HITS) expected = hits;
+      else if (index == EVT_UPDATES) expected = updates;
+      else expected = model.event_low[index];
+      if (index != EVT_HITS && index != EVT_UPDATES && model.event_high[index] != expected)
+        error($sformatf("%s %s: model count not exact, %0d to %0d", event_name(index), where,
+                        model.event_low[index], model.event_high[index]));
+      if (value != 32'(expected))
+        error($sformatf("%s %s: expected %0d seen %0d", event_name(index), where, expected, value));
+    end
+  endtask
+
+  // One EVENT_CLEAR against traffic, with the last readback beat held for
+  // S + read_offset
+  task automatic event_clear_round(bit [2:0] bits, bit clear_first, int read_offset, int start_delay);
+    longint unsigned sample_edge;
+    longint unsigned clear_edge;
+    longint unsigned target;
+    longint unsigned last_scheduled;
+    longint unsigned offer_edge;
+    bit        sample_known;
+    bit        clear_known;
+    bit        writes_done;
+    bit        offered;
+    bit [3:0]  offer_valid;
+    bit [55:0] offer_bins;
+    int        read_line;
+    int        hits;
+    int        post_beats;
+    int        post_wanted;
+    int        cycle;
+    int        commands_seen_here;
+    string     where;
+
+    wait_idle("before an EVENT_CLEAR round");
+    choose_lines(ROUND_LINES, NUM_BANKS);
+    foreach (round_lines[index]) begin
+      round_lines[index] = traffic_lines[index];
+      round_open[index]  = 0;
+    end
+    do read_line = int'(below(LINES)); while (read_line inside {traffic_lines});
+    round_entries = 0;
+    hits        = 0;
+    post_beats  = 0;
+    post_wanted = 6 + int'(below(6));
+    case (read_offset)
+      -1:      where = $sformatf("after EVENT_CLEAR (CONTROL %0d, last readback beat at S - 1)", bits);
+      0:       where = $sformatf("after EVENT_CLEAR (CONTROL %0d, last readback beat at S)", bits);
+      default: where = $sformatf("after EVENT_CLEAR (CONTROL %0d, last readback beat at S + %0d)", bits, read_offset);
+    endcase
+    if (clear_first) where = {where, " behind CLEAR"};
+
+    // Readback up to its last beat
+    ingress_mode  = INGRESS_MANUAL;
+    rb_ready_hold = 1;
+    rb_ready      = 1;
+    rb_req_valid  = 1;
+    rb_req_line   = 9'(read_line);
+    rb_req_clear  = chance(50);
+    cycle = 0;
+    do begin
+      @(posedge strobe);
+      cycle++;
+      if (request_taken) rb_req_valid = 0;
+      rb_ready = rb_next_beat != 3;
+    end while ((rb_req_valid || !(rb_next_beat == 3 && rb_valid)) && cycle < 2000);
+    if (cycle >= 2000) error($sformatf("%s: readback of line %0d not at its last beat in 2000 cycles", where, read_line));
+
+    // Commands and traffic
+    last_scheduled     = command_scheduled;
+    commands_seen_here = 0;
+    sample_known       = 0;
+    clear_known        = !clear_first;
+    clear_edge         = 0;
+    sample_edge        = 0;
+    writes_done        = 0;
+    offered            = 0;
+    fork
+      begin
+        if (clear_first) reg_write(REG_CONTROL, 32'h1);
+        reg_write(REG_CONTROL, 32'(bits));
+        writes_done = 1;
+      end
+    join_none
+    cycle = 0;
+    forever begin
+      @(posedge strobe);
+      cycle++;
+      target = edge_count + 1;
+
+      // Sample edges as the monitor schedules them
+      if (command_scheduled != last_scheduled) begin
+        last_scheduled = command_scheduled;
+        commands_seen_here++;
+        if (clear_first && commands_seen_here == 1) begin
+          clear_edge  = command_scheduled;
+          clear_known = 1;
+          if (round_entries != 0) error($sformatf("%s: %0d entries open at the CLEAR", where, round_entries));
+        end else begin
+          sample_edge  = command_scheduled;
+          sample_known = 1;
+          foreach (round_open[index])
+            if (round_open[index] && round_start[index] + ROUND_AGE <= sample_edge)
+              error($sformatf("%s: entry of line %0d opened %0d cycles before S", where, round_lines[index],
+                              sample_edge - round_start[index]));
+        end
+      end
+
+      // Outcome of the offer for the edge just passed
+      if (offered) begin
+        if (in_taken) begin
+          int added;
+          added = round_accept(offer_edge, offer_valid, offer_bins);
+          if (sample_known && offer_edge > sample_edge) begin
+            hits += added;
+            post_beats++;
+          end else if (added != 0) begin
+            error($sformatf("%s: beat at edge %0d hit the window before S", where, offer_edge));
+          end
+        end
+        if (sample_known && offer_edge + 1 >= sample_edge && offer_edge <= sample_edge + 1) begin
+          if (in_taken) placed_events[0][offer_edge + 1 - sample_edge]++;
+          else placed_events[1][offer_edge + 1 - sample_edge]++;
+        end
+      end
+
+      // FLUSH and CLEAR at S close every entry after EVENT_CLEAR
+      if (sample_known && target == sample_edge + 1 && (bits[CMD_FLUSH] || bits[CMD_CLEAR]))
+        foreach (round_open[index]) round_open[index] = 0;
+
+      // Last readback beat
+      rb_ready = rb_next_beat != 3 || (sample_known && target >= sample_edge + longint'(read_offset));
+
+      // Next offer
+      offered = 0;
+      in_valid = 0;
+      if (clear_known && target > clear_edge && cycle > start_delay && post_beats < post_wanted) begin
+        if (sample_known && target > sample_edge) round_beat(target, 1);
+        else if (round_free_lines() > (sample_known ? 0 : 2)) round_beat(target, 0);
+      end
+      if (in_valid != 0) begin
+        offered     = 1;
+        offer_edge  = target;
+        offer_valid = in_valid;
+        offer_bins  = in_bin;
+      end
+
+      // A round also ends when every line has had its cycles after S
+      if (sample_known && target > sample_edge + 2 && in_valid == 0) post_wanted = post_beats;
+      if (post_beats >= post_wanted && writes_done && !rb_outstanding) break;
+      if (cycle > 2000) begin
+        error($sformatf("%s: round not finished in 2000 cycles", where));
+        break;
+      end
+    end
+    in_valid      = 0;
+    rb_ready_hold = 0;
+    rb_ready      = 1;
+    if (rb_last_edge + 1 >= sample_edge && rb_last_edge <= sample_edge + 1)
+      placed_events[2][rb_last_edge + 1 - sample_edge]++;
+
+    // Every entry leaves after S, one update each
+    wait_idle(where);
+    expect_event_counts(where, hits, round_entries);
+    if (trace)
+      $display("TRACE EVENT_CLEAR round: S %0d, readback last beat %0d, %0d entries, %0d hits after S",
+               sample_edge, rb_last_edge, round_entries, hits);
+  endtask
+
+  task automatic test_events();
+    bit [2:0] kinds [4] = '{3'b100, 3'b100, 3'b110, 3'b101};
+    reg_write(REG_AGE_LIMIT, ROUND_AGE);
+    foreach (placed_events[kind, offset]) placed_events[kind][offset] = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int offset = -1; offset <= 1; offset++)
+          event_clear_round(kinds[kind], kind == 1, offset, int'(below(4)));
+    foreach (placed_events[kind, offset])
+      if (placed_events[kind][offset] == 0)
+        error($sformatf("no %s placed at S + %0d", placed_names[kind], offset - 1));
+    $display("CHECK events: EVENT_CLEAR alone, behind CLEAR, with FLUSH and with CLEAR, 24 rounds");
+    $display("CHECK events: beats at S-1, S, S+1: %0d %0d %0d; stalls: %0d %0d %0d; last readback beats: %0d %0d %0d",
+             placed_events[0][0], placed_events[0][1], placed_events[0][2],
+             placed_events[1][0], placed_events[1][1], placed_events[1][2],
+             placed_events[2][0], placed_events[2][1], placed_events[2][2]);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2014,6 +2284,7 @@ module hbu_tb;
       "backpressure": test_backpressure();
       "axil":         test_axil();
       "resets":       test_resets();
+      "events":       test_events();
       "review": begin
         test_review();
         test_window();

@@ -23,20 +23,34 @@ module tb_clkrst;
   logic                 ctl_clk;
   logic                 ctl_phase;
   logic                 core_rst;
+  logic                 port_rst;
+  logic                 window_rst;
+  logic                 dispatch_rst;
+  logic [3:0]           slice_rst;
+  logic                 readback_rst;
+  logic                 events_rst;
+  logic [1:0]           outer_rst;
   logic                 ctl_rst;
   logic [NUM_BANKS-1:0] bank_rst_n;
 
   hbu_clkrst #(.NUM_BANKS(NUM_BANKS)) dut (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .ctl_rst_n  (ctl_rst_n),
-    .scan_mode  (scan_mode),
-    .scan_en    (scan_en),
-    .ctl_clk    (ctl_clk),
-    .ctl_phase  (ctl_phase),
-    .core_rst   (core_rst),
-    .ctl_rst    (ctl_rst),
-    .bank_rst_n (bank_rst_n)
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ctl_rst_n    (ctl_rst_n),
+    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
+    .ctl_clk      (ctl_clk),
+    .ctl_phase    (ctl_phase),
+    .core_rst     (core_rst),
+    .port_rst     (port_rst),
+    .window_rst   (window_rst),
+    .dispatch_rst (dispatch_rst),
+    .slice_rst    (slice_rst),
+    .readback_rst (readback_rst),
+    .events_rst   (events_rst),
+    .outer_rst    (outer_rst),
+    .ctl_rst      (ctl_rst),
+    .bank_rst_n   (bank_rst_n)
   );
 
   int errors = 0;
@@ -87,6 +101,13 @@ module tb_clkrst;
                      core_rst_history[0]));
     end
     core_rst_history = {core_rst_history[0], core_rst_before};
+
+    // Copies of the core reset
+    if (checking && {port_rst, window_rst, dispatch_rst, slice_rst, readback_rst, events_rst, outer_rst}
+        !== {11{core_rst}}) begin
+      fail($sformatf("core reset copies %b %b %b %b %b %b %b with core_rst %b", port_rst, window_rst,
+                     dispatch_rst, slice_rst, readback_rst, events_rst, outer_rst, core_rst));
+    end
   end
 
   // A ctl_clk edge falls on a core edge that ends a cycle with the phase high

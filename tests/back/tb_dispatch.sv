@@ -38,6 +38,7 @@ module tb_dispatch;
   hbu_dispatch #(.NUM_BANKS(NUM_BANKS)) dut (
     .clk            (clk),
     .rst            (rst),
+    .slice_rst      ({4{rst}}),
     .scan_en        (1'b0),
     .exit_valid     (exit_valid),
     .exit_op        (exit_op),

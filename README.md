@@ -330,9 +330,9 @@ Every open item also stands in signoff/pending, with its figure.
   reads -423.5 ps before repair (sel-1: -601.0 ps); its first repair
   round's reroute stalled at 2 violations and was stopped, so it has no
   sign-off. The core reset held in 20 cycle-exact
-  copies beside their loads is prepared for the reset class
-  (runs/hbu_top-reset-1.patch, runs/hbu_top-anchors.rst, section 6), not
-  yet built. No repair runs on the
+  copies beside their loads is in the RTL for the reset class
+  (runs/hbu_top-anchors.rst, section 6; doc/design_review.rst, section
+  9), not yet through a layout. No repair runs on the
   global route in the chain: there it recovers about 180 ps (grt-repair-1)
   but does not end in bounded time. Nets near the crossing of the spine and
   the column are routed several times longer than their pins' box, which
