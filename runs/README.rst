@@ -128,6 +128,9 @@ own-checks-10        bc58155     final    -346.5     -346,686    -3.3 SS     \- 
 sel-3                7838fac+    grt      -594.9     -259,078    -4.1 FF     2,293       \-       \-            hbu_top-anchors.rst
 sel-4                7838fac     grt      -386.4     -209,476    -32.6 FF    425         \-       \-            hbu_top-anchors.rst
 sel-4r               7838fac     route    -423.5     -230,281    -26.5 FF    425         0        12,286        hbu_top-anchors.rst
+sel-4e               7838fac+    eco      -436.2     -177,767    -16.2 FF    \-          4        12,455        hbu_top-anchors.rst
+sel-5                8e3cea3+    grt      -467.8     -224,406    -28.8 FF    292         \-       \-            hbu_top-classes.rst
+sel-6                8e3cea3     grt      -435.8     -147,217    -8.5 FF     527         \-       \-            hbu_top-classes.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -185,7 +188,9 @@ Runs sel-3 and sel-4 are builds from synthesis with the spine registers of
 the outer pairs held in two positions before global placement; sel-3 puts
 them over the inner pair and was judged at the global route only. Run
 sel-4r is sel-4's detailed route, its timing from the repair stage's
-extraction before any repair.
+extraction before any repair. Run sel-4e is the repair stage of commit
+c2f0138 on sel-4r; its area is the stage's cell area after repairs. Run
+sel-5 is commit 8e3cea3 without the readback change.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

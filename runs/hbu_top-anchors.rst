@@ -128,9 +128,43 @@ short and a spacing on M2 and M3 in the spine, x = 469 to 471 um, near
 bank 5), and stayed at 2 through pass 53, whose stubborn-tile search ran
 over 30 minutes. The stage was stopped there as not converging, so it
 wrote no database, and sel-4 has no repaired, final or signed-off layout.
-Its clean detailed route is kept for a repair stage that reroutes the
-nets named by leftover markers. Hold buffers take 1.8% of the cell area after
-sel-4's first round against 1.6% after sel-1's.
+Hold buffers take 1.8% of the cell area after sel-4's first round against
+1.6% after sel-1's.
+
+Run sel-4e is the repair stage of commit c2f0138 run again from sel-4's
+clean route: the reroute is capped at 24 passes and the nets named by the
+markers left after them are routed again, at most twice. Its repairs are
+the same as in the stopped round (same figures to the decimal). The
+capped reroute took 89 minutes and ended at 2 violations: a spacing on M2
+between ``net28116`` (a repeater net along y = 115.6 um that the router
+took up to y = 125.6 um along bank 5's west edge) and the bank's
+obstruction, and a short on M4 between ``net40148`` (a hold buffer's net
+with eight loads between x = 466 and 479 um) and VDD at x = 471.3 um,
+where a supply via stack leaves the M2 rail at y = 104.76 um. Both nets
+were routed again from their guides twice (16 and 13 violations in the
+first pass each time) and both markers came back at the same place, so
+the cause is the guides, not the order of routing: a retry needs new
+guides or a moved cell. The round was kept as the first round always is,
+with 4 markers in the report (the M4 short is listed three times), so the
+chain ran no second round.
+
+===================================  ==================
+Figure, repair stage's extraction    sel-4e
+===================================  ==================
+setup at SS, routed input            -423.5 ps
+setup at SS, after repairs, est.     -347.3 ps
+setup at SS, rerouted                -436.2 ps
+setup TNS at SS, rerouted            -177,767 ps
+hold at FF, rerouted                 -16.2 ps (TNS -35.3 ps)
+slew / capacitance pins, rerouted    1,621 / 0
+routing violations                   4 (2 places)
+===================================  ==================
+
+The reroute lost 89 ps against the repair's estimate and 12.7 ps against
+its input, while its total improved by 23%. sel-1's first round lost 156 ps
+against its estimate and gained 234 ps on its input. The nets that the round touched near the crossing of the
+spine and the column come out of the router longer than the estimate, the
+same cause as recorded for sel-1e2.
 
 On the routed database (before any repair) the classes at SS, in OpenSTA
 on the stage's extraction, are the window's fold registers into ``high``

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. hbu_top-classes.rst  RTL changes for the routed setup classes
+.. ============================================================================
+
+==============================================
+hbu_top: RTL changes for the routed classes
+==============================================
+
+1 Design
+========
+
+Five classes led setup at SS on the detailed route of run sel-4 (section 4
+of the record "hbu_top: registers placed by the data flow"). Four of them
+are fixed in the RTL at commit 8e3cea3, each cycle-exact at the unit's
+ports.
+
+==========================================  ===========  ===========================================================
+Class on sel-4's route                      Slack (ps)   Change
+==========================================  ===========  ===========================================================
+window fold registers into ``high``         -423.5       The near-saturation flag is reduced from the stored deltas
+                                                         in the allocation stage instead of being registered from
+                                                         the fold sums. Both are written under the same enable.
+lane op registers into ``count_updates``    -417.2       Every event input is registered beside its counter, and
+                                                         the registers are cleared with the counters.
+``core_rst`` enable loop and its loads      -378.4       The core reset is held in 20 kept copies, one for each
+                                                         group of loads (design review, section 9).
+banks' ``rdb_valid`` into ``rb_data``       -324.1       The held and next readback words are formed by slot index
+                                                         only. A bank drives zero data when not valid and no beat
+                                                         arrives into a filled slot, both bound assertions.
+``exit_line`` into the selection copies     -362.2       not changed
+==========================================  ===========  ===========================================================
+
+Counts are visible one cycle later, which the interface specification
+allows (section 4.2 defines no latency). The bench case ``events`` places
+counted events in the cycle before, at and after an EVENT_CLEAR. It failed
+with 50 count errors on a copy whose event registers ignored the clear, and
+each new bound assertion failed once on a broken copy.
+
+2 Runs
+======
+
+Both runs are built from synthesis with the bank views of run sel-4 and
+judged at global route, in OpenSTA at SS and FF on global-route
+parasitics. Run sel-5 is commit 8e3cea3 without the readback change, and
+run sel-6 is commit 8e3cea3. Neither was detail-routed, because neither
+met the entry condition of the route (setup no worse than -20 ps at SS).
+
+===============================  ============  ============  ============
+Figure at global route           sel-4         sel-5         sel-6
+===============================  ============  ============  ============
+overflow (M6)                    425 (166)     292 (116)     527 (251)
+wire length                      1,872,104 um  1,754,727 um  1,872,597 um
+routed nets                      84,731        80,991        81,916
+setup at SS                      -386.4 ps     -467.8 ps     -435.8 ps
+setup TNS at SS                  -209,476 ps   -224,406 ps   -147,217 ps
+setup at FF                      +0.8 ps       -14.0 ps      -97.9 ps
+hold at FF                       -32.6 ps      -28.8 ps      -8.5 ps
+===============================  ============  ============  ============
+
+The event counter, ``high`` and readback data classes are gone in both
+runs. The reset class is at -153.1 ps in sel-6 (from the core
+synchronizer into the bank reset copies) and at -457.5 ps in sel-5, where
+the enable of the copies is formed by one AND of ``ctl_phase`` and the
+synchronizer output at the west end and reaches bank 7's copy 540 um away
+through six buffers, the last a BUFx2 driving 68.5 fF (455 ps of slew).
+The total fell by 30% from sel-4 to sel-6.
+
+3 Classes left
+==============
+
+The classes that lead at SS in sel-6 are listed below with their cause,
+read from the worst path and its cells' positions.
+
+==========================================  ===========  =====================================================
+Class in sel-6                              Slack (ps)   Cause
+==========================================  ===========  =====================================================
+``rdb_valid`` into the readback slot gate   -435.8       The slot clock gates still open on the OR of the
+enables                                                  banks' valid bits, and a gate enable is due early in
+                                                         the cycle. Also -97.9 ps at FF.
+bank ``crd_return`` into the credit         -378.8       The return decode shared by the slices sits at the
+registers of the selection copies                        centre: in sel-5 bank 1's pin at x = 2.6 um reaches
+                                                         an inverter at x = 422.7 um and comes back to the
+                                                         credit register at x = 245.9 um.
+``rb_valid`` and ``filled`` from            -301.3       Single bits, but due from the far banks' late
+``rdb_valid``                                            outputs (404 ps after the bank's clock pin).
+selection copies from the exit registers    -284.1       unchanged class (``exit_line``, ``exit_valid``)
+window allocation from the stored deltas    -245.5       The flag's reduction, moved here from the fold.
+window fold into the deltas                 -242.1       In sel-5 -467.8 ps: ``fold_offset[8]`` drove 62.6 fF
+                                                         unbuffered (812 ps of slew) after global routing.
+==========================================  ===========  =====================================================
+
+The slot gates can open on the registered busy flag and the arrival index
+alone: the arrival slot then takes the OR of the banks' data every cycle,
+which is zero until its beat arrives, and a slot is only read when filled
+or arriving. That change is not made yet. The credit return needs a
+decode per slice beside its registers.
+
+4 Not run
+=========
+
+No detailed route, repair or sign-off of sel-5 or sel-6. The placement
+differs between runs (overflow 292 against 527 with the same flow), so a
+class's figure moves by up to 300 ps from run to run, as the reset class
+shows. The logs are those of the runs' global-route stage and of OpenSTA
+sessions on the saved databases.
