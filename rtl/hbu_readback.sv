@@ -44,6 +44,7 @@ module hbu_readback #(
   logic       take;
   logic       last_take;
   logic       busy_q;
+  logic       beats_due;
 
   assign take      = rb_valid & rb_ready;
   assign last_take = take & (rb_beat == 2'd3);
@@ -76,10 +77,16 @@ module hbu_readback #(
       rb_beat      <= '0;
       rb_valid     <= 1'b0;
       busy_q       <= 1'b0;
+      beats_due    <= 1'b0;
       evt_read     <= 1'b0;
     end else begin
       if (beat_in) begin
         arrive_index <= arrive_index + 2'd1;
+      end
+      if (rb_accept) begin
+        beats_due <= 1'b1;
+      end else if (beat_in && arrive_index == 2'd3) begin
+        beats_due <= 1'b0;
       end
       filled   <= filled_next;
       rb_beat  <= beat_next;
@@ -94,14 +101,23 @@ module hbu_readback #(
   end
 
   // Beat buffer
+  // The slot at the arrival index is clocked in every cycle from the request
+  // to its beat, so its gate enable holds no bank valid bit, which comes late
+  // from the far banks. It takes zeros until the beat arrives, which no read
+  // sees because the slot is not yet filled. The enable ends with the fourth
+  // beat, as the wrapped index points at slot 0, which may still hold beat 0
+  // under back-pressure.
   logic [255:0] slot_data [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic slot_load;
     logic slot_clk;
+
+    assign slot_load = beats_due && arrive_index == 2'(k);
 
     hbu_icg u_slot_gate (
       .clk     (clk),
-      .en      (beat_in && arrive_index == 2'(k)),
+      .en      (slot_load),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );

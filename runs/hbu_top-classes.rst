@@ -89,11 +89,19 @@ window fold into the deltas                 -242.1       In sel-5 -467.8 ps: ``f
                                                          unbuffered (812 ps of slew) after global routing.
 ==========================================  ===========  =====================================================
 
-The slot gates can open on the registered busy flag and the arrival index
-alone: the arrival slot then takes the OR of the banks' data every cycle,
-which is zero until its beat arrives, and a slot is only read when filled
-or arriving. That change is not made yet. The credit return needs a
-decode per slice beside its registers.
+The slot gates now open on registered state alone (commit after 6296922):
+a flag set when a readback is accepted and cleared with its fourth beat,
+and the arrival index. The arrival slot takes the OR of the banks' data in
+every cycle until its beat arrives; that is zero, and no read sees it,
+because a slot is read only when filled or arriving. Opening on the busy
+flag alone would overwrite beat 0 under back-pressure after the index
+wraps; the benches caught that on a broken copy. Two bound checks (every
+beat finds its slot's gate open, a filled slot keeps its data) were each
+seen failing on a broken copy, and the benches, the four-state check,
+coverage and mutants pass. The cost is clock power: the arrival slot's 256
+flops are clocked for 14 to 21 cycles per readback in the bench against 4.
+This change is not yet through a layout. The credit return needs a decode
+per slice beside its registers.
 
 4 Not run
 =========

@@ -287,13 +287,27 @@ module hbu_readback_beat_check #(
   input logic [256*NUM_BANKS-1:0] rdb_data,
   input logic                     beat_in,
   input logic [1:0]               arrive_index,
-  input logic [3:0]               filled
+  input logic [3:0]               filled,
+  input logic [3:0]               slot_load,
+  input logic [1023:0]            slot_data
 );
 
-  logic loaded = 1'b0;
+  logic         loaded   = 1'b0;
+  logic [3:0]   hold_due = '0;
+  logic [255:0] held_beat [4];
 
   always @(posedge clk) begin
+    // Judged on the slots written at the previous edge
+    for (int k = 0; k < 4; k++) begin
+      if (hold_due[k] && filled[k] === 1'b1 && slot_data[256*k +: 256] !== held_beat[k])
+        hbu_tb.error($sformatf("readback_slot_hold: slot %0d stayed filled, beat changed from %h to %h",
+                               k, held_beat[k], slot_data[256*k +: 256]));
+    end
+
     if (loaded && rst === 1'b0) begin
+      if (beat_in === 1'b1 && slot_load[arrive_index] !== 1'b1)
+        hbu_tb.error($sformatf("readback_slot_gate: beat arrives into slot %0d with its clock gate closed (enables %b)",
+                               arrive_index, slot_load));
       for (int b = 0; b < NUM_BANKS; b++) begin
         if (rdb_valid[b] !== 1'b1 && rdb_data[256*b +: 256] !== '0)
           hbu_tb.error($sformatf("readback_bank_zero: bank %0d drives %h with rdb_valid %b",
@@ -302,6 +316,12 @@ module hbu_readback_beat_check #(
       if (beat_in !== 1'b0 && filled[arrive_index] !== 1'b0)
         hbu_tb.error($sformatf("readback_slot_free: beat arrives into slot %0d, filled %b",
                                arrive_index, filled));
+    end
+
+    // Due at the next edge
+    for (int k = 0; k < 4; k++) begin
+      hold_due[k]  = loaded && rst === 1'b0 && filled[k] === 1'b1;
+      held_beat[k] = slot_data[256*k +: 256];
     end
     loaded = loaded | (rst === 1'b1);
   end
@@ -408,5 +428,7 @@ bind hbu_readback hbu_readback_beat_check #(
   .rdb_data     (rdb_data),
   .beat_in      (beat_in),
   .arrive_index (arrive_index),
-  .filled       (filled)
+  .filled       (filled),
+  .slot_load    ({g_slot[3].slot_load, g_slot[2].slot_load, g_slot[1].slot_load, g_slot[0].slot_load}),
+  .slot_data    ({slot_data[3], slot_data[2], slot_data[1], slot_data[0]})
 );
