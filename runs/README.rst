@@ -131,6 +131,8 @@ sel-4r               7838fac     route    -423.5     -230,281    -26.5 FF    425
 sel-4e               7838fac+    eco      -436.2     -177,767    -16.2 FF    \-          4        12,455        hbu_top-anchors.rst
 sel-5                8e3cea3+    grt      -467.8     -224,406    -28.8 FF    292         \-       \-            hbu_top-classes.rst
 sel-6                8e3cea3     grt      -435.8     -147,217    -8.5 FF     527         \-       \-            hbu_top-classes.rst
+sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
+own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
 
 A commit marked + ran with flow changes that the record describes and
@@ -190,7 +192,10 @@ them over the inner pair and was judged at the global route only. Run
 sel-4r is sel-4's detailed route, its timing from the repair stage's
 extraction before any repair. Run sel-4e is the repair stage of commit
 c2f0138 on sel-4r; its area is the stage's cell area after repairs. Run
-sel-5 is commit 8e3cea3 without the readback change.
+sel-5 is commit 8e3cea3 without the readback change. Run sel-4e-signoff
+is ``signoff run`` on sel-4e's final stage; its TNS is the sign-off's
+rounded 177.5 ns and its DRC figure the router's one short, which also
+fails DRC and LVS there.
 
 Run top-place-6 is the top on the bank views of the old counter order, and
 top-place-7 the same netlist and scripts on the views of bank-route-11. The

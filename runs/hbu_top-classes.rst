@@ -89,7 +89,7 @@ window fold into the deltas                 -242.1       In sel-5 -467.8 ps: ``f
                                                          unbuffered (812 ps of slew) after global routing.
 ==========================================  ===========  =====================================================
 
-The slot gates now open on registered state alone (commit after 6296922):
+The slot gates now open on registered state alone (commit 814a978):
 a flag set when a readback is accepted and cleared with its fourth beat,
 and the arrival index. The arrival slot takes the OR of the banks' data in
 every cycle until its beat arrives; that is zero, and no read sees it,

@@ -476,3 +476,31 @@ unit's sign-off times only to the bank pin, where its worst is the
 ``clr_busy`` net (-314.6 ps). The shift hold miss at SS is the removal check
 of the core reset synchronizer's first stage from ``core_rst_n`` (-3.3 ps).
 
+
+17 Own checks on the repair stage of sel-4 (own-checks-11)
+==========================================================
+
+Run own-checks-11 is ``make own-checks`` (the checks as at commit
+c2f0138) on the databases and sign-off outputs of run sel-4e (sel-4's
+route through the repair stage with the capped reroute,
+runs/hbu_top-anchors.rst, section 4). The bank is that of eco-10. The
+results are listed below.
+
+===============  ==============================  ======  ====================================================
+Check            Databases                       Result  Figures
+===============  ==============================  ======  ====================================================
+scan-check       bank final, top final           PASS    36 chains flushed, longest 2,484 flops
+clock-check      bank final, top final, SPEF     FAIL    core_clk 623.8 ps, skew 135.8 ps, R0 against MX 18.7
+                                                         ps, ctl_clk 428.7 ps
+flat-timing      both sign-off runs' outputs     FAIL    func SS setup -436.2 ps, func FF setup -3.3 ps, hold
+                                                         -11.6 ps at FF in func and shift, +0.1 ps at SS
+figures-check    bank final, top final           PASS    SLVT 16.0% of 204,220 cells, hold cells 5.2%
+===============  ==============================  ======  ====================================================
+
+The bank clock ports of R0 and MX lie within their 20 ps of each other
+(18.7 ps, against 21.3 ps in own-checks-10); insertion, skew and the
+ctl_clk insertion stay over their limits. The worst flat path at SS is the event counter ``count_updates``
+from the lane op register (-436.2 ps), a class that the RTL of commit
+8e3cea3 removes. The hold miss at FF is one scan hop, from
+``count_stalls[5]`` through a hold buffer into the scan input of
+``bank_rst_n[0]`` (-11.6 ps), which the flat check times in both modes.

@@ -49,15 +49,15 @@ macros are estimates.
 
 ## After release 1.0
 
-Nine changes, one finding and two trials that were not adopted followed
-the release. No change has been through a `make signoff` from an empty
+Changes, findings and trials that were not adopted followed the release. No change has been through a `make signoff` from an empty
 build folder yet; the runs named below each start from a saved stage of an
-earlier run. The latest signed-off unit figures are those of run sel-1e2
+earlier run. The unit's best sign-off figures are those of run sel-1e2
 (the top of commit 9bd8218 built from synthesis, with two rounds of the
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
-bc58155). The latest build is run sel-4 (commit 7838fac, spine registers
-placed by the data flow), whose repair stage was stopped in its first
-round.
+bc58155). The latest layout is run sel-4e (the top of commit 7838fac
+through the repair stage of commit c2f0138), whose route keeps two
+violations; the latest builds, sel-5 and sel-6 (the RTL of commit 8e3cea3),
+were judged at global route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -204,10 +204,49 @@ round.
 - The tree stage moves registers that the tree builder hangs on branch nets
   onto the nearest leaf net (commit d3eb83e). In sel-1e2 three registers
   sat on such nets, one of them `u_window.fold_fresh[2]` with a clock slew
-  of 127 ps at TT against 60 ps. It was tried on a saved tree; no run has
-  used it yet.
+  of 127 ps at TT against 60 ps. In sel-5 it moved one register.
+- The repair stage's reroute is capped at 24 passes, and the nets named by
+  the markers left after them are routed again from their guides, at most
+  twice (commit c2f0138). From sel-4's clean route (run sel-4e,
+  runs/hbu_top-anchors.rst, section 4) the capped reroute ended at 2
+  violations after 89 minutes, and both came back at the same places
+  after each retry: a spacing against bank 5's west edge and a short on M4
+  against a supply via stack. The cause is in the nets' guides, so a retry
+  needs new guides or a moved cell. The round was kept with its markers,
+  so no second round ran. Its extraction reads -436.2 ps at SS (TNS 178
+  ns) against -347.3 ps estimated by the repair. Its sign-off (runs/sel-4e-signoff.txt) is
+  SIGNOFF FAIL with 23 checks passed: the M4 short fails routing, LVS (one
+  short) and DRC (two markers of one rule at the same place), IR passes;
+  setup misses by 436.2 ps at SS (1,849 endpoints, TNS 177.5 ns, the event
+  counter class that 8e3cea3 removes), 153.8 ps at TT and 3.3 ps at FF;
+  hold by 20.4 ps at FF on the scan input `scan_in[1]`; the ready outputs
+  by 113.3 ps at SS; 1,611 pins over the slew limit at SS and one over its
+  capacitance limit at TT and FF; 6 clock pins over the clock slew limit at
+  TT (73.8 ps). Its levels check fails because the bank's sign-off
+  predates the top RTL it lists, and its record check on moved figures.
+  The own checks on it (own-checks-11, runs/own-checks.rst, section 17)
+  pass scan and the cell figures (204,220 cells, SLVT 16.0%, hold cells
+  5.2%) and the bank clock ports' R0 against MX (18.7 ps), and fail flat
+  timing (-436.2 ps at SS, -3.3 ps at FF, hold -11.6 ps at FF on one scan
+  hop) and the core_clk and ctl_clk figures (623.8 ps, 135.8 ps, 428.7 ps).
+- Four classes that led sel-4's route are fixed in the RTL (commit
+  8e3cea3, runs/hbu_top-classes.rst), each cycle-exact at the ports: the
+  core reset in 20 copies beside their loads (doc/design_review.rst,
+  section 9), the window's near-saturation flag reduced from the stored
+  deltas, the event inputs registered beside their counters (a new bench
+  case places events around EVENT_CLEAR) and the readback words formed
+  without the banks' valid bits. On the global route of run sel-6 those
+  classes are gone and the TNS at SS is -147 ns against -209 ns for sel-4,
+  but the worst slack is -435.8 ps against -386.4 ps: the readback slot
+  clock gates still opened on the banks' valid bits (-435.8 ps at SS,
+  -97.9 ps at FF), which commit 814a978 changes to registered state, not
+  yet through a layout. The credit returns from the banks (-378.8 ps), the
+  selection copies from the exit registers (-284.1 ps) and the window's
+  allocation and fold stages (-245.5 and -242.1 ps) follow.
 
 ![Unit, final layout of run sel-1e2 (selection copies, clock routed first, route until clean, two rounds of the repair stage)](runs/hbu_top-sel-1e2.png)
+
+![Unit, final layout of run sel-4e (spine registers placed by the data flow, one round of the repair stage)](runs/hbu_top-sel-4e.png)
 
 ![Unit, congestion and router markers of run lay-1c](runs/hbu_top-lay-1c-congestion.png)
 
@@ -215,7 +254,7 @@ round.
 
 The table gives every target of the requirements against its measured
 result in release 1.0 (run rel-2); the unit's figures after the release
-(runs eco-10, sel-1, sel-1e2 and sel-4) are under "After release 1.0" and
+(runs eco-10, sel-1, sel-1e2, sel-4, sel-4e and sel-6) are under "After release 1.0" and
 "Open items". Timing is at SS with 5% OCV for setup and at FF for hold, on
 extracted parasitics.
 
@@ -307,8 +346,11 @@ Every open item also stands in signoff/pending, with its figure.
 
 - Top detailed routing, DRC and LVS are clean on run cf-1u (clock routed
   first, route uncapped): 0 router violations, 0 DRC markers, 0 LVS shorts
-  (runs/hbu_top-routing.rst, section 8), and again on eco-10 and on sel-1,
-  whose top was built from synthesis. Not yet shown by a `make signoff`
+  (runs/hbu_top-routing.rst, section 8), and again on eco-10, sel-1 and
+  sel-1e2, whose top was built from synthesis. On sel-4e the repair
+  stage's reroute leaves one M4 short against a supply via stack, which
+  fails routing, DRC and LVS, and a spacing marker that only the router
+  reports. Not yet shown by a `make signoff`
   from an empty build folder, and the release run still reads 62,881
   violations.
 - Top setup and hold. On the sign-off of run sel-1e2 (selection copies,
@@ -327,12 +369,12 @@ Every open item also stands in signoff/pending, with its figure.
   -486.3 ps for sel-1) those classes leave the list and the event counter
   `count_updates`, the synchronous reset from `core_rst` at the west end
   and the age registers of the selection copies lead; its detailed route
-  reads -423.5 ps before repair (sel-1: -601.0 ps); its first repair
-  round's reroute stalled at 2 violations and was stopped, so it has no
-  sign-off. The core reset held in 20 cycle-exact
-  copies beside their loads is in the RTL for the reset class
-  (runs/hbu_top-anchors.rst, section 6; doc/design_review.rst, section
-  9), not yet through a layout. No repair runs on the
+  reads -423.5 ps before repair (sel-1: -601.0 ps) and -436.2 ps after
+  one round of the repair stage (sel-4e). The RTL of commits 8e3cea3 and
+  814a978 removes the event counter, flag, reset, readback data and slot
+  gate classes (runs/hbu_top-classes.rst); on the global route of sel-6
+  the credit returns from the banks lead among the classes it leaves
+  (-378.8 ps). No repair runs on the
   global route in the chain: there it recovers about 180 ps (grt-repair-1)
   but does not end in bounded time. Nets near the crossing of the spine and
   the column are routed several times longer than their pins' box, which
@@ -378,10 +420,10 @@ Every open item also stands in signoff/pending, with its figure.
   e4fd2da and runs in rounds since 8ce42d1 (at most two); it was run on
   saved stages only, not yet in a `make signoff` from an empty build
   folder. Its two rounds on sel-1's route are sel-1e and sel-1e2, with the
-  same repairs; from sel-4's route the chain's first round did not end,
-  because its reroute stalled at 2 violations (stopped after pass 53), and
-  a third round by hand on sel-1 stalled at 1,180 (sel-1e3). The stage
-  does not yet reroute the nets named by leftover markers.
+  same repairs; from sel-4's route its first round (sel-4e) ends at 2
+  violations, which came back at the same places when their nets were
+  routed again from their guides, and a third round by hand on sel-1
+  stalled at 1,180 (sel-1e3).
   Its slew repair leaves 1,276 pins over the limit at SS on its own
   extraction in sel-1e2, whose sign-off counts 1,251 and one pin over its
   capacitance limit. On its output in sel-1e2 the flat timing check reads
