@@ -131,6 +131,7 @@ sel-4r               7838fac     route    -423.5     -230,281    -26.5 FF    425
 sel-4e               7838fac+    eco      -436.2     -177,767    -16.2 FF    \-          4        12,455        hbu_top-anchors.rst
 sel-5                8e3cea3+    grt      -467.8     -224,406    -28.8 FF    292         \-       \-            hbu_top-classes.rst
 sel-6                8e3cea3     grt      -435.8     -147,217    -8.5 FF     527         \-       \-            hbu_top-classes.rst
+sel-7                68db6a2     grt      -391.4     -154,160    -16.9 FF    458         \-       \-            hbu_top-classes.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================

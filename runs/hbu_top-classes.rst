@@ -103,10 +103,37 @@ flops are clocked for 14 to 21 cycles per readback in the bench against 4.
 This change is not yet through a layout. The credit return needs a decode
 per slice beside its registers.
 
-4 Not run
+4 Slot gates at global route
+============================
+
+Run sel-7 is commit 68db6a2 (the RTL of 814a978) built from synthesis in
+the same way. The slot gate and readback classes leave the list, setup at
+FF is met on global-route parasitics, and the credit returns fall to
+-122.7 ps.
+
+===============================  ============  ============
+Figure at global route           sel-6         sel-7
+===============================  ============  ============
+overflow (M6)                    527 (251)     458 (173)
+wire length                      1,872,597 um  1,796,962 um
+setup at SS                      -435.8 ps     -391.4 ps
+setup TNS at SS                  -147,217 ps   -154,160 ps
+setup at FF                      -97.9 ps      +94.4 ps
+hold at FF                       -8.5 ps       -16.9 ps
+===============================  ============  ============
+
+The classes that lead sel-7 at SS are the window fold into the deltas
+(-391.4 ps, 504 endpoints), the selection copies' state into the lane
+register ``dsp0_delta`` (-380.9 ps), the core synchronizer into the far
+reset copies (-269.2 ps) and the selection copies from the exit registers
+(-256.0 ps). The hold miss at FF is a scan hop from ``rb_data[167]`` into
+a readback slot (-16.9 ps), which the tree's hold repair has not yet
+seen at this stage.
+
+5 Not run
 =========
 
-No detailed route, repair or sign-off of sel-5 or sel-6. The placement
+No detailed route, repair or sign-off of sel-5, sel-6 or sel-7. The placement
 differs between runs (overflow 292 against 527 with the same flow), so a
 class's figure moves by up to 300 ps from run to run, as the reset class
 shows. The logs are those of the runs' global-route stage and of OpenSTA

@@ -56,8 +56,8 @@ earlier run. The unit's best sign-off figures are those of run sel-1e2
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
 bc58155). The latest layout is run sel-4e (the top of commit 7838fac
 through the repair stage of commit c2f0138), whose route keeps two
-violations; the latest builds, sel-5 and sel-6 (the RTL of commit 8e3cea3),
-were judged at global route.
+violations; the latest builds, sel-5, sel-6 and sel-7 (the RTL of
+commits 8e3cea3 and 814a978), were judged at global route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -239,10 +239,12 @@ were judged at global route.
   classes are gone and the TNS at SS is -147 ns against -209 ns for sel-4,
   but the worst slack is -435.8 ps against -386.4 ps: the readback slot
   clock gates still opened on the banks' valid bits (-435.8 ps at SS,
-  -97.9 ps at FF), which commit 814a978 changes to registered state, not
-  yet through a layout. The credit returns from the banks (-378.8 ps), the
-  selection copies from the exit registers (-284.1 ps) and the window's
-  allocation and fold stages (-245.5 and -242.1 ps) follow.
+  -97.9 ps at FF), which commit 814a978 changes to registered state. On
+  the global route of run sel-7 (that RTL) setup reads -391.4 ps at SS
+  (TNS -154 ns) and is met at FF (+94.4 ps); the window fold into the
+  deltas (-391.4 ps), the selection copies' state into the lane register
+  (-380.9 ps), the core synchronizer into the far reset copies (-269.2 ps)
+  and the selection copies from the exit registers (-256.0 ps) lead.
 
 ![Unit, final layout of run sel-1e2 (selection copies, clock routed first, route until clean, two rounds of the repair stage)](runs/hbu_top-sel-1e2.png)
 
@@ -372,9 +374,9 @@ Every open item also stands in signoff/pending, with its figure.
   reads -423.5 ps before repair (sel-1: -601.0 ps) and -436.2 ps after
   one round of the repair stage (sel-4e). The RTL of commits 8e3cea3 and
   814a978 removes the event counter, flag, reset, readback data and slot
-  gate classes (runs/hbu_top-classes.rst); on the global route of sel-6
-  the credit returns from the banks lead among the classes it leaves
-  (-378.8 ps). No repair runs on the
+  gate classes (runs/hbu_top-classes.rst); on the global route of sel-7
+  (commit 68db6a2) setup reads -391.4 ps at SS and +94.4 ps at FF, led by
+  the window fold into the deltas. No repair runs on the
   global route in the chain: there it recovers about 180 ps (grt-repair-1)
   but does not end in bounded time. Nets near the crossing of the spine and
   the column are routed several times longer than their pins' box, which
