@@ -127,8 +127,7 @@ The classes that lead sel-7 at SS are the window fold into the deltas
 register ``dsp0_delta`` (-380.9 ps), the core synchronizer into the far
 reset copies (-269.2 ps) and the selection copies from the exit registers
 (-256.0 ps). The hold miss at FF is a scan hop from ``rb_data[167]`` into
-a readback slot (-16.9 ps), which the tree's hold repair has not yet
-seen at this stage.
+a readback slot (-16.9 ps).
 
 5 Not run
 =========
