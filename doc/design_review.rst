@@ -774,3 +774,213 @@ bench on a flattened netlist where the load pins it named do not exist. It
 now compares the copies where they leave the reset block, so the wiring to
 each load rests on case 3 alone. It was seen failing on a copy without its
 enable in that form too.
+
+10 Review of the clear-busy stage registers
+===========================================
+
+The review was given the customer requirements, the plan, the interface
+specification and the change, a diff of hbu_top that registers each bank's
+clr_busy in clr_busy_q before the OR into banks_clr_busy. It read hbu_top,
+hbu_ingress, hbu_bank, hbu_bank_clear, hbu_clkrst, hbu_reset_sync and hbu_csr
+and worked the cases below by hand. The edge numbers were then checked with a
+short directed four-state simulation (Icarus on the RTL as elaborated by
+yosys with read_slang, about 5 s a run) of the changed and the previous RTL,
+with the bench kept outside the repository. It agreed with the hand count in
+every case. The project's testbench, models, timing reports and run records
+were not read or run. Edges are numbered from the first ``core_clk`` edge
+after the reset inputs fall, and a value named at edge n is the value a flop
+takes at that edge. Cases 3 to 5 give the edge numbers of the simulation.
+
+The cases and their verdicts are listed below.
+
+==================  ==============================================================  ========================================
+Case                Worked through                                                  Verdict
+==================  ==============================================================  ========================================
+1 Power-up          Both resets are low from before edge 1 to between edges 16 and  Handled. The OR is high before the
+                    17, and every flop starts at X. ctl_phase becomes 1 at edge 1.  ingress leaves reset and stays high
+                    core_rst, port_rst and every core_rst_copy become 1 at edge 2,  until three edges after the last line is
+                    so in_ready is 0 from edge 2. bank_rst_n falls at edge 4,       written.
+                    every clr_busy rises at edge 5, clr_busy_q at edge 6 and
+                    banks_clr_busy at edge 7 (edge 6 before the change). Until
+                    then the three are X while the ingress is held in ST_INIT by
+                    its reset, which it takes from edge 3. core_rst falls at edge
+                    19, so the ingress first runs at edge 20 and finds the OR
+                    high, 13 edges after it rose. The banks leave reset at edge
+                    22, write lines 0 to 63 at edges 23 to 86 and drop clr_busy at
+                    edge 86. clr_busy_q falls at edge 87, the OR at edge 88, and
+                    the ingress enters ST_IDLE and sets in_ready_q and
+                    rb_req_ready_q at edge 89 (88 before). In the four-state run
+                    no control output was X at any edge from 22 on.
+
+2 Core reset alone  The unit is idle with traffic offered, clr_busy_q and           Handled.
+                    banks_clr_busy are 0, and core_rst_n is low for 16 cycles,
+                    once at each ctl_clk phase. core_rst rises at the first
+                    ctl_clk edge A (one or two edges after the fall). bank_rst_n
+                    falls at A+2, clr_busy rises at A+3, clr_busy_q at A+4 and the
+                    OR at A+5. The stale low of edges A+1 to A+5 is seen only by
+                    the ingress in reset, which is in ST_INIT from A+1. core_rst
+                    falls at F = A+18 at both phases, the third or fourth edge
+                    after the input rises. The ingress first runs at F+1 and finds
+                    the OR high, with 14 edges of margin (15 before). Any core_rst
+                    pulse of four edges or more would still be covered. The OR
+                    falls at F+69 and in_ready rises at F+70.
+
+3 CLEAR             From idle, S is edge 127 (CLEAR_BUSY set, ST_DRAIN), and        Handled. Both edges of the OR move one
+                    clr_start is set at C = 128 with ST_CLEAR_RISE. clr_busy rises  cycle later, and the order of rise, fall
+                    at C+1, clr_busy_q at C+2 and the OR at C+3, and the ingress    and restart is kept.
+                    enters ST_CLEAR_FALL at C+4 (C+3 before). The stale low of C+1
+                    to C+3 does no harm because ST_CLEAR_RISE leaves only on a
+                    high. The last line is written at C+65, clr_busy_q falls at
+                    C+66 and the OR at C+67. The ingress leaves ST_CLEAR_FALL at
+                    C+68, clearing CLEAR_BUSY and setting in_ready_q at that edge.
+                    By then every clr_busy has been low for three edges, so the
+                    ingress cannot leave before the last bank. A stale high would
+                    need the OR to be high at a later clr_start, but the OR is low
+                    when ST_CLEAR_FALL is left and only a clr_start from ST_DRAIN
+                    or a core reset raises it again. The earliest new clr_start is
+                    set at the edge after the exit, four edges after every
+                    clr_busy fell. A second CLEAR written during ST_CLEAR_FALL
+                    (handshake at 225) is merged, and one clr_start serves both.
+                    CLEAR and FLUSH written together (S at 391) end FLUSH_BUSY at
+                    clr_start and the CLEAR at 460. A FLUSH written during that
+                    CLEAR is taken to ST_DRAIN at the exit and ends at 461.
+
+4 CLEAR in ST_INIT  core_rst_n is released after edge 902 and a CLEAR has its data  Handled. The command's clear starts only
+                    handshake at 935, so take_clear sets clear_pending at 937       after the post-reset clear has ended in
+                    while the state is ST_INIT and the banks are clearing. The      every bank.
+                    banks' flags fall at 972 and the OR at 974. ST_INIT goes
+                    straight to ST_DRAIN at 975 because clear_pending_next is
+                    high. drained has been high since 973 and settled since 974,
+                    so clr_start is set at 976. The OR rises at 979, ST_CLEAR_FALL
+                    is entered at 980 and left at 1044. A CLEAR taken at the edge
+                    at which ST_INIT is left enters through take_clear in
+                    clear_pending_next and is not lost.
+
+5 Status, timing    CLEAR_BUSY is clear_pending. It is set at S and cleared at the  Holds. The stated figure of 72 cycles is
+                    exit from ST_CLEAR_FALL, at the edge at which in_ready_q is     one cycle low (finding 1).
+                    set, as the interface specification, section 4.3, requires. A
+                    STATUS read with its handshake in ST_CLEAR_FALL (575) returned
+                    CLEAR_BUSY = 1, and a read after the exit returned IDLE = 1.
+                    After a core reset in_ready is set at the 73rd or 74th edge
+                    after the input rises (72nd or 73rd before), 72.8 or 73.8
+                    cycles for an input that rises 0.2 cycle after an edge. The
+                    interface specification, section 6.2, and the plan, section
+                    2.2, say about 72. The reset taking effect after one or two
+                    edges, ending three or four edges after the rise, and the AXI
+                    ready outputs rising within four cycles (3 and 4 measured) are
+                    unchanged. IDLE rises at F+68, two edges before in_ready (one
+                    before the change). A read taken at edge T returns at T+2, so
+                    no master can see IDLE high while in_ready is still low.
+                    During the clear after a core reset STATUS shows IDLE = 0 and
+                    CLEAR_BUSY = 0, which the specification does not state.
+
+6 Other             clr_busy_q has no reset and is X until edge 6 of a power-up,    Open items, findings 2 to 6.
+                    while the ingress is in reset until edge 19, so no X reaches
+                    the state, in_ready or STATUS. The eight flops have different
+                    inputs, so synthesis cannot merge them, and they join the
+                    top's scan chains. Equivalence of the RTL with its own netlist
+                    is not affected. drained still takes the AND of every
+                    bank_idle over the same spine run in one cycle, behind a wider
+                    gate. The RTL does not place clr_busy_q beside the pins. The
+                    plan, section 8.1, says that the wait for the rise is not
+                    needed, which was already wrong with one register. A four-
+                    state power-up with the core reset alone leaves ctl_phase X
+                    throughout, before and after the change.
+==================  ==============================================================  ========================================
+
+The findings below need a change or a test. None of them is a functional
+fault of the change.
+
+1. Reset timing figure. ``in_ready`` and ``rb_req_ready`` now rise at the
+   73rd or 74th ``core_clk`` edge after ``core_rst_n`` rises, one edge later
+   than the "about 72 cycles" of the interface specification, section 6.2,
+   and the plan, section 2.2. The figure should read 73 in both, or be given
+   once in the specification as these two edges. The specification could
+   also state that STATUS shows IDLE and CLEAR_BUSY low during that clear.
+   Test: a bench case that releases ``core_rst_n`` once at each ``ctl_clk``
+   phase, alone and together with ``ctl_rst_n``, checks that both ready
+   outputs are low through the 72nd edge after the rise and high after the
+   74th, and offers a beat and a readback in the first cycle they are high.
+
+2. Clear handshake. The plan, section 8.1, says that waiting for
+   ``clr_busy`` to rise is not needed at the present latency. It was needed
+   already with one register, because the ingress saw the OR high at the
+   third edge after ``clr_start``, and it now sees it at the fourth. The
+   sentence should say that the wait is required, and the pipeline model's
+   clear handshake should carry both return registers before the models are
+   run again (the model itself was not read). Test: an assertion bound into
+   hbu_top that ``in_ready`` or ``rb_req_ready`` high implies every
+   ``clr_busy`` low and every ``bank_rst_n`` high, seen to fail once on a
+   copy that goes from ST_DRAIN straight to ST_CLEAR_FALL (at C+2) and once
+   on a copy that resets ``banks_clr_busy`` with ``core_rst`` (at F+2). A
+   bench case writes a CLEAR during the clear after a core reset (case 4)
+   and one at the edge at which ST_CLEAR_FALL is left.
+
+3. Status path left with one stage. ``drained`` takes the AND of every
+   ``bank_idle`` over the same spine run as the old OR, in one cycle and
+   behind a wider gate. ``crd_return`` and the readback data cross the same
+   distance. No timing report was read, so the review cannot say whether
+   these paths meet. Test: the setup slack at SS from ``bank_idle`` of banks
+   0 and 7 to ``drained`` in the run that showed the ``clr_busy`` path. If a
+   stage is needed there, the rule of the plan, section 8.1, that credits at
+   home alone are enough suggests that a later ``bank_idle`` cannot give a
+   false drain, but the directed case of a CLEAR after traffic and the
+   models must then be run with it, with an assertion that ``drain_done``
+   implies every bank's own ``bank_idle`` high.
+
+4. Placement and sign-off checks. The RTL alone does not put
+   ``clr_busy_q`` beside the bank pins, and the eight paths from the banks'
+   output flops are short, where skew turns into hold. Test: in the next
+   placed and routed run, the setup slack of both segments for banks 0 and 7
+   at SS and the hold slack of the eight ``clr_busy_q`` inputs at FF. The
+   scan shift simulation (the top chains gain eight flops), the four-state
+   simulation and the equivalence check must be run on the new netlist.
+
+5. Comments and records. The new comment runs to nine lines and refers the
+   reader to the interface specification, which the project style rules out.
+   Two sentences are enough: the stage gives the far bank's flag a whole
+   cycle, and the ingress waits for the OR to rise and then fall, with the OR
+   high from the fifth edge of a core reset. The comment above
+   ``drained_next`` still says that the bank flags are registered once. The
+   plan, section 7.1, should list this change among those after the RTL
+   freeze, with the report that gave its reason, and the design review
+   record should take a row for it. Test: none beyond reading the diff.
+
+6. Power-up with the core reset alone (not caused by the change). The
+   ``ctl_clk`` divider is forced only while both synchronized resets are
+   asserted, so a four-state power-up with ``core_rst_n`` low and
+   ``ctl_rst_n`` high leaves ``ctl_phase`` X throughout, with every control
+   output behind it. The interface specification, section 6.1, does not say
+   that both resets must be asserted together at power-up, and should.
+   Test: the four-state simulation with the core reset alone at power-up,
+   which in the review's run showed ``ctl_phase`` unknown at every edge.
+
+After the review the comments, the plan (sections 2.2, 7.1 and 8.1) and the
+interface specification (sections 6.1 and 6.2) were corrected as findings 1,
+2, 5 and 6 ask. The check that finding 2 asks for is bound into the top
+(``clear_ready``): from the first core reset on, neither ready output may be
+high while a bank is in reset or its clear-busy flag is high. It passed the
+benches ``commands``, ``resets`` and ``uniform`` on the changed RTL, and
+failed on a copy whose ingress goes from ST_DRAIN straight to ST_CLEAR_FALL
+(first at edge 362 of ``commands``) and on a copy that resets
+``banks_clr_busy`` with ``core_rst`` (first at edge 25 of ``resets``). Each
+case is covered as the table below gives.
+
+===================  ============================================================
+Case                 Covered by
+===================  ============================================================
+1 Power-up           top testbench (all cases start from a power-up reset), the
+                     four-state check and the ``clear_ready`` check
+2 Core reset alone   bench case ``resets`` with the ``clear_ready`` check
+3 CLEAR              bench case ``commands`` with the ``clear_ready`` check
+4 CLEAR in ST_INIT   the review's directed simulation only; no bench case yet
+5 Status, timing     the review's directed simulation only; no bench case checks
+                     the edge at which the ready outputs rise
+6 Other              run sel-8 (timing of the stage at global route); the scan
+                     shift simulation and equivalence on a netlist with the
+                     stage have not been run
+===================  ============================================================
+
+Finding 3 (``drained`` from every ``bank_idle`` in one cycle) read +12.0 ps
+at SS on the global route of run sel-7g after its repairs. The pipeline model
+of the clear handshake was not run again with the second register.

@@ -161,7 +161,7 @@ together, and either may be asserted and released in any order. At power-up
 both are asserted together for at least 16 cycles with the clock running.
 
 After ``core_rst_n`` rises the unit clears its counters, and ``in_ready`` and
-``rb_req_ready`` rise about 72 cycles later. After ``ctl_rst_n`` rises the AXI
+``rb_req_ready`` rise 73 or 74 cycles later. After ``ctl_rst_n`` rises the AXI
 ready outputs rise within four ``ctl_clk`` cycles. While either reset is in
 effect the AXI ready outputs are low, and while the core reset is in effect
 ``in_ready`` and ``rb_req_ready`` are low. Neither reset alone stops

@@ -391,7 +391,8 @@ and ends three or four ``core_clk`` cycles after its input rises, always at a
 ``ctl_clk`` domain. The control reset takes effect at the next ``ctl_clk``
 edge and ends three ``ctl_clk`` edges after its input rises. Each must be held
 low for at least 16 ``core_clk`` cycles, alone or
-together. The effect of each is given below.
+together. At power-up both must be asserted together, because the ``ctl_clk``
+divider takes a known phase only while both are in effect. The effect of each is given below.
 
 ============  =================================================================
 Reset         Effect
@@ -421,9 +422,10 @@ the logic directly in test.
 ---------------
 
 After ``core_rst_n`` rises, the unit clears every counter. ``in_ready`` and
-``rb_req_ready`` rise when the clear has finished, about 72 cycles after the
-reset input rises. An atomic or readback offered before then is not accepted,
-and the first one accepted after it counts from zero. The AXI ready outputs
+``rb_req_ready`` rise when the clear has finished, at the 73rd or 74th
+``core_clk`` edge after the reset input rises. STATUS reads IDLE and
+CLEAR_BUSY as 0 during this clear. An atomic or readback offered before then
+is not accepted, and the first one accepted after it counts from zero. The AXI ready outputs
 rise within four ``core_clk`` cycles after ``core_rst_n`` rises, unless the
 control reset still holds them. After ``ctl_rst_n``
 rises, the AXI ready outputs rise within four ``ctl_clk`` cycles, and the first

@@ -37,28 +37,28 @@ about three times, while the unit as placed is on the 200,000 cells of the
 requirements. Each level is synthesized flat, so the figure of hbu_top covers
 all of the top's units and that of hbu_bank all of the bank's.
 
-==================  =========  ===============================================  ========
-Unit                Level      Function                                         Cells
-==================  =========  ===============================================  ========
-hbu_top             top        unit top, spine wiring, bank instances           60,563
-hbu_ingress         top        ingress register, beat split, command sequence
-hbu_sort4           top        sorting network (3 layers), same-bin sums
-hbu_window          top        six entries, tag match, fold adders, exit rules
-hbu_dispatch        top        eight-entry exit buffer, credits, two lanes
-hbu_dispatch_select top        selection state and pick flags, five copies
-hbu_readback        top        request intake, four-beat buffer, response
-hbu_csr             top        AXI4-Lite slave and registers (``ctl_clk``)
-hbu_events          top        event counters
-hbu_clkrst          top        ``ctl_clk`` gate, reset synchronizers
-hbu_bank            partition  bank top, lane select                            11,922
-hbu_bank_queue      bank       four-entry input queue, credit return
-hbu_bank_issue      bank       64-line lock, issue select, port schedule
-hbu_bank_rmw        bank       read register, 32 saturating adders, beats
-hbu_bank_clear      bank       clear sequencer
-hbu_sram_64x256     wrapper    fakeram7_64x256
-hbu_icg             wrapper    ICGx1_ASAP7_75t_R clock gate
-hbu_reset_sync      wrapper    asynchronous-assert reset synchronizer
-==================  =========  ===============================================  ========
+===================  =========  ===============================================  ========
+Unit                 Level      Function                                         Cells
+===================  =========  ===============================================  ========
+hbu_top              top        unit top, spine wiring, bank instances           60,563
+hbu_ingress          top        ingress register, beat split, command sequence
+hbu_sort4            top        sorting network (3 layers), same-bin sums
+hbu_window           top        six entries, tag match, fold adders, exit rules
+hbu_dispatch         top        eight-entry exit buffer, credits, two lanes
+hbu_dispatch_select  top        selection state and pick flags, five copies
+hbu_readback         top        request intake, four-beat buffer, response
+hbu_csr              top        AXI4-Lite slave and registers (``ctl_clk``)
+hbu_events           top        event counters
+hbu_clkrst           top        ``ctl_clk`` gate, reset synchronizers
+hbu_bank             partition  bank top, lane select                            11,922
+hbu_bank_queue       bank       four-entry input queue, credit return
+hbu_bank_issue       bank       64-line lock, issue select, port schedule
+hbu_bank_rmw         bank       read register, 32 saturating adders, beats
+hbu_bank_clear       bank       clear sequencer
+hbu_sram_64x256      wrapper    fakeram7_64x256
+hbu_icg              wrapper    ICGx1_ASAP7_75t_R clock gate
+hbu_reset_sync       wrapper    asynchronous-assert reset synchronizer
+===================  =========  ===============================================  ========
 
 1.2 Pipeline
 ------------
@@ -283,7 +283,7 @@ Reset         Effect
 core alone    Atomics and readbacks in flight are discarded, the event
               counters are set to 0, and once the reset ends every counter is
               cleared (64 cycles). ``in_ready`` and ``rb_req_ready`` stay low
-              until the clear has finished, about 72 cycles after the reset
+              until the clear has finished, 73 or 74 cycles after the reset
               input rises. The AXI ready outputs are low while the reset is in
               effect. A command not yet carried out is dropped. AGE_LIMIT and
               pending AXI responses are kept. ``ctl_phase`` continues.
@@ -687,11 +687,22 @@ outline and of the top's spine congestion give the derivations.
 The outlines below are fixed from the RTL freeze on. The RTL was frozen at
 commit b33d2f8 (the readback status and response register and the ingress
 room checks, run record "hbu_top: placement on the current RTL, chains at
-the east end"). One change followed the freeze: the early clock-gate enables
-of the dispatch and the window, whose reason is the run record "hbu_top:
-trial of early clock-gate enables" and whose review is section 3 of the
-design review. A later RTL change needs a reason from a report, a review or
+the east end"). The changes that followed the freeze are listed below with
+the report that gave each its reason and the section of the design review
+that covers it. A later RTL change needs a reason from a report, a review or
 a failing test.
+
+==========================================  ===================================  ========
+Change                                      Reason                               Review
+==========================================  ===================================  ========
+early clock-gate enables                    trial of early clock-gate enables    3
+dispatch selection copies                   congestion record of the crossing    6
+spine registers of the outer pairs          lane classes of run sel-1e2          7, 8
+core reset copies, flag, event registers,   classes of run sel-4 (routed)        9
+readback words without valid bits
+readback slot gates on registered state     classes of run sel-6                 none
+clear-busy stage registers                  repairs on the global route, sel-7g  10
+==========================================  ===================================  ========
 
 ==========================  =====================  ==================  ============
 Level                       Width x height (um)    Sites x rows        Area (um2)
@@ -778,9 +789,10 @@ further rules, given below.
   rule of both units.
 * The oldest waiting entry of a bank waits at most four cycles before it
   issues (a bound of four holds, three fails), so no entry starves.
-* Waiting for ``clr_busy`` to rise before waiting for it to fall is not needed
-  at the present latency, because ``clr_busy`` rises in the cycle after
-  ``clr_start``. It is kept so that a register on the return path stays safe.
+* The ingress must wait for the banks' clear-busy OR to rise before it waits
+  for it to fall. The flag reaches the ingress through a stage register beside
+  each bank's pin and the OR's register, so it is seen high at the fourth edge
+  after ``clr_start``, and a wait for the fall alone would end at once.
 * A marker on a line with a live entry needs two exit-buffer places. A stall
   that counts one overruns the buffer.
 

@@ -75,14 +75,13 @@ build/hbu_top/grt_repair.odb: build/hbu_top/grt.odb build/hbu_top/grt_repair.sta
 	cp $(top_results)/5_1_grt_repair.sdc build/hbu_top/grt_repair.sdc
 	cp $(top_results)/route.guide build/hbu_top/grt_repair.guide
 
-# Detailed routing follows the guides that global routing wrote with its
-# database, so both are put back together. The setup repair stage above is
-# not yet in this chain: past its WNS phase it ran on through the TNS phase
-# for over ten minutes (run top-grt-13).
-build/hbu_top/route.odb: build/hbu_top/grt.odb
-	cp build/hbu_top/grt.odb $(top_results)/5_1_grt.odb
-	cp build/hbu_top/grt.sdc $(top_results)/5_1_grt.sdc
-	cp build/hbu_top/grt.guide $(top_results)/route.guide
+# Detailed routing starts from the repairs on the global route
+# (grt_repair.tcl) and follows the guides written with that database, so
+# both are put back together under the names the flow's route step reads.
+build/hbu_top/route.odb: build/hbu_top/grt_repair.odb
+	cp build/hbu_top/grt_repair.odb $(top_results)/5_1_grt.odb
+	cp build/hbu_top/grt_repair.sdc $(top_results)/5_1_grt.sdc
+	cp build/hbu_top/grt_repair.guide $(top_results)/route.guide
 	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(top_results)/5_route.odb $@
 	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc

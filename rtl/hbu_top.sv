@@ -353,17 +353,23 @@ module hbu_top (
   // ==========================================================================
 
   logic [NUM_BANKS-1:0] clr_busy;
+  logic [NUM_BANKS-1:0] clr_busy_q;
   logic [NUM_BANKS-1:0] bank_idle;
   logic                 drained_next;
 
-  // The bank flags cross the whole spine, so the status terms are registered
+  // The idle flags cross the whole spine, so the drained term is registered
   // once here. Every term stays low until its work has passed on to a stage
   // whose own term is low, so the one-cycle delay cannot report a false idle.
   assign drained_next = ingress_empty & window_empty & dispatch_empty & (&bank_idle) & ~rb_busy;
 
+  // Each bank's clear-busy flag is registered beside its pin, so that a far
+  // bank's flag has a cycle of its own to reach the OR at the crossing. The
+  // ingress waits for the OR to rise and then fall, and after a core reset
+  // the OR is high from the reset's fifth cycle.
   always_ff @(posedge core_clk) begin
+    clr_busy_q     <= clr_busy;
     drained        <= drained_next;
-    banks_clr_busy <= |clr_busy;
+    banks_clr_busy <= |clr_busy_q;
   end
 
   assign status_idle = drained & ~clear_busy & ~flush_busy;

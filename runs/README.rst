@@ -132,6 +132,8 @@ sel-4e               7838fac+    eco      -436.2     -177,767    -16.2 FF    \- 
 sel-5                8e3cea3+    grt      -467.8     -224,406    -28.8 FF    292         \-       \-            hbu_top-classes.rst
 sel-6                8e3cea3     grt      -435.8     -147,217    -8.5 FF     527         \-       \-            hbu_top-classes.rst
 sel-7                68db6a2     grt      -391.4     -154,160    -16.9 FF    458         \-       \-            hbu_top-classes.rst
+sel-7g               68db6a2+    grt      -84.4      -147        +4.1 FF     458         \-       \-            hbu_top-classes.rst
+ovf-2                68db6a2+    grt      \-         \-          \-          389         \-       \-            hbu_top-classes.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
@@ -193,7 +195,10 @@ them over the inner pair and was judged at the global route only. Run
 sel-4r is sel-4's detailed route, its timing from the repair stage's
 extraction before any repair. Run sel-4e is the repair stage of commit
 c2f0138 on sel-4r; its area is the stage's cell area after repairs. Run
-sel-5 is commit 8e3cea3 without the readback change. Run sel-4e-signoff
+sel-5 is commit 8e3cea3 without the readback change. Run sel-7g is the
+stage of flow/hbu_top/grt_repair.tcl as committed with it, on sel-7's global
+route; its overflow is that of sel-7's route before the stage. Run ovf-2 is
+sel-7's tree stage routed again with a smaller layer reserve. Run sel-4e-signoff
 is ``signoff run`` on sel-4e's final stage; its TNS is the sign-off's
 rounded 177.5 ns and its DRC figure the router's one short, which also
 fails DRC and LVS there.

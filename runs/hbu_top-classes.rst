@@ -129,10 +129,88 @@ reset copies (-269.2 ps) and the selection copies from the exit registers
 (-256.0 ps). The hold miss at FF is a scan hop from ``rb_data[167]`` into
 a readback slot (-16.9 ps).
 
-5 Not run
+5 Repairs on the global route
+=============================
+
+The worst paths of sel-7 at global route run through small gates that the
+placement stage sized for their estimated nets. On the global routes these
+nets detour round the crossing and drive several times that load:
+
+.. code-block:: text
+
+    3   77.6  866.6  271.9 1056.1 ^ _072203_/Y (OR3x1_ASAP7_75t_SL)
+   28   20.9  151.5  322.5 1378.6 ^ place23160/Y (BUFx2_ASAP7_75t_L)
+  ...
+                            -391.4   slack (VIOLATED)
+
+The flow repaired on global-route parasitics only on the routed database,
+after detailed routing. A stage of its own now repairs slew and
+capacitance, then setup and then hold on the global routes, each step
+followed by legalization and an incremental global route of the touched
+nets, and detailed routing starts from its database (commit of this
+record, flow/hbu_top/grt_repair.tcl). Run sel-7g is that stage on the
+global route of sel-7.
+
+===========================  ==========  ==========  ==========  ==========
+Figure after step            routed      slew        setup       hold
+===========================  ==========  ==========  ==========  ==========
+setup at SS                  -391.4 ps   -256.1 ps   -84.4 ps    -84.4 ps
+setup TNS at SS              -155.2 ns   -75.5 ns    -0.13 ns    -0.15 ns
+setup at FF                  +110.2 ps   +103.9 ps   +167.2 ps   +167.2 ps
+hold at FF                   -16.9 ps    -16.8 ps    -16.8 ps    +4.1 ps
+pins over the slew limit     1,580       20          25          25
+===========================  ==========  ==========  ==========  ==========
+
+The slew step inserted 1,353 buffers on 796 nets, the setup step 217
+buffers with 969 cells resized, and the hold step 166 hold buffers. Four
+endpoints miss at SS after the stage. The clear-busy OR misses by 84.4 ps:
+bank 1's flag leaves its pin at x = 2.6 um and reaches the register at the
+crossing (x = 415.3 um) through OR gates at x = 297.3 and 530.7 um, and the
+repair's buffers on it stand in the edge rows north of the banks (y =
+199.3 um), the only rows the run over the banks can reach. The core
+synchronizer into bank 7's and bank 6's reset copies and reset copy 9
+misses by 21.2 ps, from the synchronizer's enable gate at x = 92.8 um to
+the copy at x = 709.6 um. Everything else meets, with the window fold
+next at +7.2 ps.
+
+In an earlier trial of the setup step with buffer removal, one removal took
+the worst slack from -107 to -357 ps on the dispatch valid flags and the
+repair did not recover it, so the step runs without it.
+
+The flat clock check read the stage's database on global-route estimates
+(tests/clock/run.sh with ``CLOCK_ESTIMATE=global_routing``, the bank on
+its extraction, 5% late derate at SS). It fails three of its four limits,
+each by a few picoseconds.
+
+============================  ==========  ==========
+Clock figure, run sel-7g      Result      Limit
+============================  ==========  ==========
+core_clk insertion            599.6 ps    590 ps
+core_clk skew                 111.4 ps    100 ps
+ctl_clk insertion             422.1 ps    420 ps
+bank port R0 against MX       3.9 ps      20 ps
+============================  ==========  ==========
+
+The top's registers arrive at 536.5 to 599.6 ps, the latest at the
+readback data registers, and the banks' SRAM clock pins at 488.2 ps and
+later, so the skew comes from the spread of the top's own leaves.
+
+The global route leaves 458 gcell edges over capacity (M2 138, M4 141, M6
+173), nearly all horizontal in the spine between x = 200 and 500 um, one
+or two tracks over on each edge. With less of M2 and M4 held back (0.45
+instead of 0.50) and of M6 and M7 (0.05 instead of 0.10), the same tree
+stage routed with 389 (run ovf-2), so the reserve alone does not clear it.
+
+Each bank's clear-busy flag is now registered beside its pin before the OR
+(rtl/hbu_top.sv, unit status), and the eight stage registers are held by
+their pins before global placement. The change adds one cycle to both edges
+of the flag as the ingress sees it. Its review is section 10 of the design
+review, and the bound check ``clear_ready`` covers it.
+
+6 Not run
 =========
 
-No detailed route, repair or sign-off of sel-5, sel-6 or sel-7. The placement
+No detailed route, repair or sign-off of sel-5, sel-6, sel-7 or sel-7g. The placement
 differs between runs (overflow 292 against 527 with the same flow), so a
 class's figure moves by up to 300 ps from run to run, as the reset class
 shows. The logs are those of the runs' global-route stage and of OpenSTA

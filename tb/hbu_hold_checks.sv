@@ -203,6 +203,36 @@ module hbu_spine_check (
 endmodule
 
 // ============================================================================
+// Top: ready outputs behind the array clear
+// ============================================================================
+
+// The ingress learns of the banks' clear through two registers, so it must
+// wait for their OR to rise and then fall. From the first core reset on, a
+// ready output must never be high while a bank is in reset or clearing its
+// array.
+module hbu_clear_ready_check #(
+  parameter int NUM_BANKS = 8
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic                 in_ready,
+  input logic                 rb_req_ready,
+  input logic [NUM_BANKS-1:0] clr_busy,
+  input logic [NUM_BANKS-1:0] bank_rst_n
+);
+
+  logic loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded && (in_ready === 1'b1 || rb_req_ready === 1'b1) && (clr_busy !== '0 || bank_rst_n !== '1))
+      hbu_tb.error($sformatf("clear_ready: ready (in %b, rb %b) with clr_busy %b, bank_rst_n %b",
+                             in_ready, rb_req_ready, clr_busy, bank_rst_n));
+    loaded = loaded | (rst === 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
 // Top: core reset copies
 // ============================================================================
 
@@ -391,6 +421,19 @@ bind hbu_top hbu_spine_check u_spine_check (
   .clk          (core_clk),
   .drained_next (drained_next),
   .outer_valid  (outer_valid)
+);
+
+// The mutant runs bind this check into a flattened netlist without the
+// top's parameters, so the bank count is given as a number.
+bind hbu_top hbu_clear_ready_check #(
+  .NUM_BANKS (8)
+) u_clear_ready_check (
+  .clk          (core_clk),
+  .rst          (core_rst),
+  .in_ready     (in_ready),
+  .rb_req_ready (rb_req_ready),
+  .clr_busy     (clr_busy),
+  .bank_rst_n   (bank_rst_n)
 );
 
 // Copies by number: 0 port, 1 window, 2 dispatch master selection, 3 to 6

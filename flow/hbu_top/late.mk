@@ -37,8 +37,9 @@ export HOLD_SLACK_MARGIN  = 5
 # Routing
 # ----------------------------------------------------------------------------
 # Global routing leaves its last overflow to the detailed router (see
-# route.tcl). Setup repair on global-route parasitics is skipped, because at
-# both corners it stalled for over ten minutes on the worst path alone.
+# route.tcl). The flow's own repairs after global routing are skipped: the
+# stage of its own that follows (grt_repair.tcl) repairs slew, setup and
+# hold on the global routes with the settings that bound its run time.
 # Antennas are repaired after detailed routing only: after a global route
 # with overflow, the antenna step left no global routes behind it and the
 # parasitic estimate that follows it stopped (EST-0005).

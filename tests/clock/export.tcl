@@ -19,9 +19,17 @@ if {[info exists ::env(EXPORT_INSTANCES)]} {
     close $handle
 }
 
-# Estimate from placement where no extracted SPEF exists
+# Estimate from placement or from the global routes saved with the
+# database where no extracted SPEF exists
 if {[info exists ::env(EXPORT_SPEF)] && $::env(EXPORT_SPEF) ne ""} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
     source $::env(EXPORT_PARASITICS)
-    estimate_parasitics -placement -spef_file $::env(EXPORT_SPEF)
+    set estimate placement
+    if {[info exists ::env(EXPORT_ESTIMATE)] && $::env(EXPORT_ESTIMATE) ne ""} {
+        set estimate $::env(EXPORT_ESTIMATE)
+    }
+    if {$estimate ni {placement global_routing}} {
+        error "estimate $estimate is neither placement nor global_routing"
+    }
+    estimate_parasitics -$estimate -spef_file $::env(EXPORT_SPEF)
 }

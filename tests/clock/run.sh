@@ -25,19 +25,21 @@ done
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 # An extracted SPEF is used where it exists. Otherwise the wires are
-# estimated from the placement with the level's own layer settings, and the
-# figures are estimates.
+# estimated with the level's own layer settings, from the placement or, with
+# CLOCK_ESTIMATE=global_routing, from the global routes saved with the
+# database, and the figures are estimates.
 # $1 level, $2 database, $3 SPEF
 export_level() {
   local level=$1 database=$2 spef=$3 estimate=""
   rm -f "$build/$level".{v,spef,instances,spef_used}
   if [ ! -f "$spef" ]; then
     estimate=$build/$level.spef
-    echo "$level: no $spef, wires estimated from the placement of $database"
+    echo "$level: no $spef, wires estimated (${CLOCK_ESTIMATE:-placement}) on $database"
   else
     echo "$level: $database with $spef"
   fi
   EXPORT_DB=$database EXPORT_NETLIST=$build/$level.v EXPORT_SPEF=$estimate \
+  EXPORT_ESTIMATE=${CLOCK_ESTIMATE:-} \
   EXPORT_PARASITICS=flow/$level/parasitics.tcl EXPORT_INSTANCES=$build/$level.instances \
     openroad -no_init -exit tests/clock/export.tcl > "$build/${level}_export.log" 2>&1
   if [ ! -s "$build/$level.v" ] || { [ -n "$estimate" ] && [ ! -s "$estimate" ]; }; then

@@ -245,6 +245,25 @@ commits 8e3cea3 and 814a978), were judged at global route.
   deltas (-391.4 ps), the selection copies' state into the lane register
   (-380.9 ps), the core synchronizer into the far reset copies (-269.2 ps)
   and the selection copies from the exit registers (-256.0 ps) lead.
+- Slew, setup and hold are now repaired on the global routes, in a stage
+  that detailed routing starts from (`make top-grt-repair`,
+  flow/hbu_top/grt_repair.tcl, runs/hbu_top-classes.rst, section 5). Most
+  of sel-7's worst paths ran through small gates sized on placement
+  estimates that drive detoured nets on the global route (an OR3x1 into
+  77.6 fF, 866 ps of slew). On sel-7's global route (run sel-7g) the stage
+  took setup at SS from -391.4 to -84.4 ps (TNS from -155 ns to -0.15 ns,
+  four endpoints left), the pins over the slew limit from 1,580 to 25 and
+  hold at FF from -16.9 to +4.1 ps. The clear-busy OR from the far banks
+  led (-84.4 ps), so each bank's flag is now registered beside its pin
+  (rtl/hbu_top.sv; review in doc/design_review.rst, section 10; bound check
+  `clear_ready`, seen failing on two broken copies); the ready outputs now
+  rise at the 73rd or 74th cycle after the core reset input rises. The
+  core synchronizer into the far reset copies is next (-21.2 ps). The flat
+  clock check now also reads global-route estimates (`CLOCK_ESTIMATE=
+  global_routing`); on sel-7g it gives core_clk insertion 599.6 ps, skew
+  111.4 ps, ctl_clk 422.1 ps and R0 against MX 3.9 ps. Lowering the global
+  router's layer reserve (M2 and M4 0.45, M6 and M7 0.05) left 389 gcell
+  edges over against 458.
 
 ![Unit, final layout of run sel-1e2 (selection copies, clock routed first, route until clean, two rounds of the repair stage)](runs/hbu_top-sel-1e2.png)
 
@@ -313,7 +332,7 @@ each level with its own output folder, then the project's own checks),
 `make handoff` (GDS, LEF, netlist, Liberty and SPEF per corner and SDC per
 mode, of the unit and of the bank abstract, in build/handoff), `make
 bank-flow` (the bank to GDS and its views), `make top-final`, `make
-top-grt-repair` (setup repair on the global route, outside the chain),
+top-grt-repair` (slew, setup and hold repair on the global route, which detailed routing starts from),
 `make top-route-eco` (the repair stage on the routed top, in rounds), `make
 own-checks` (scan shift through all 36 chains, flat clock insertion and
 skew, flat timing across both levels, cell figures), `make model` (the two
