@@ -984,3 +984,222 @@ Case                 Covered by
 Finding 3 (``drained`` from every ``bank_idle`` in one cycle) read +12.0 ps
 at SS on the global route of run sel-7g after its repairs. The pipeline model
 of the clear handshake was not run again with the second register.
+
+11 Review of the bank idle stage registers
+==========================================
+
+The review was given the customer requirements, the plan, the interface
+specification, design review section 10 and the change, a diff of hbu_top that
+registers each bank's bank_idle in bank_idle_q and splits the clear-busy OR and
+the idle AND into kept west and east halves, with the new bound check
+hbu_drain_check. It read hbu_top, hbu_ingress, hbu_dispatch,
+hbu_dispatch_select, the bank modules, hbu_readback, hbu_csr and the bound
+checks, and worked the cases below by hand. The edge numbers were then checked
+with a short directed two-state simulation (Verilator 5.046, with the project's
+bound checks and SRAM model compiled in) of the changed RTL, the last commit
+and six broken copies, a four-state power-up (Icarus on the RTL as elaborated
+by yosys with read_slang) and a yosys synthesis of the status logic alone on
+the ASAP7 RVT libraries. The benches were kept outside the repository and
+deleted. The project's testbench, models, flow files, timing reports and run
+records were not read or run. Edges are counted from the start of a power-up
+reset, a value named at edge n is the value a flop takes at that edge, and L is
+the edge at which the lane register takes a transfer and its credit is taken.
+
+The cases and their verdicts are listed below.
+
+====================  ================================================================  ==========================================
+Case                  Worked through                                                    Verdict
+====================  ================================================================  ==========================================
+1 Inner bank          One update to bank 2 with AGE_LIMIT 1. The exit buffer takes the  Handled, with three edges of margin.
+                      entry at 118, the edge at which window_empty rises, so            drained rises one edge later.
+                      dispatch_empty is low from 118. The lane register takes it and
+                      the credit is taken at L = 119. bank_idle[2] falls at L+1 and
+                      bank_idle_q[2] at L+2 (121). The queue captures at L+1, issue is
+                      at L+2, the write and crd_return at L+4, and the credit is home
+                      at L+5 (124). That is the earliest edge, because an entry issues
+                      no sooner than the edge after its capture. bank_idle rises at
+                      L+5, bank_idle_q at L+6 and drained at L+7 (126, L+6 before).
+                      bank_idle_q shows the stale high up to L+2 while the credit is
+                      out up to L+5. lane_valid covers the cycle after L, and the
+                      credit alone the cycle after L+1.
+
+1 Outer bank          One update to bank 0. L = 142 and the spine register takes the    Handled by the credits, with three edges
+                      transfer at L+1. bank_idle[0] falls at L+2 and bank_idle_q[0] at  of margin.
+                      L+3 (145). crd_return is set at L+5, the credit is home and
+                      bank_idle high at L+6 (148), bank_idle_q rises at L+7 and
+                      drained at L+8 (150, L+7 before). The credit alone holds drained
+                      low in the cycles after L+1 and L+2. Two such cycles in a row
+                      are more than settled covers (finding 1).
+
+2 Readback            READ of the same line of bank 2. L = 145, the credit is home at   Handled. No window.
+                      L+5 (150) and the beats are on rdb_valid in the cycles after 149
+                      to 152. The last beat is taken in the cycle after 153, in which
+                      rb_busy falls. bank_idle rises at 154, bank_idle_q at 155 and
+                      drained at 156 (one edge later than before). From 150 to 153 the
+                      bank is still sending with its credit home, and both rb_busy and
+                      bank_idle_q (low from 147) hold drained low. rb_busy cannot fall
+                      before the fourth beat has arrived. A READ_CLEAR with rb_ready
+                      low for 20 cycles holds rb_busy up to 187, and drained rises at
+                      188.
+
+3 CLEAR               Beat to bank 2 accepted at 101, S at 105, L = 109 and clr_start   Handled. The CLEAR starts and ends one
+                      at C = 118 (117 before). Every bank_idle falls at C+1,            edge later.
+                      bank_idle_q at C+2 and drained at C+3, so drained is stale high
+                      at C+1 and C+2. ST_CLEAR_RISE does not read it, and CLEAR_BUSY
+                      masks IDLE. The banks end at E = 183, drained rises and the OR
+                      falls at E+2, and CLEAR_BUSY falls with in_ready rising at E+3
+                      (186), as before relative to E. For bank 0 clr_start comes at
+                      L+10 (L+9 before).
+
+3 FLUSH               Beat to bank 2 accepted at 101, S at 105 and L = 109. drained     Handled. The FLUSH ends one edge later.
+                      rises at 116 and settled at 117, and FLUSH_BUSY falls with
+                      in_ready and IDLE rising at 118 (117 before). For bank 0, L =
+                      135 and the FLUSH ends at L+10 (145, L+9 before).
+
+3 FLUSH in CLEAR      A FLUSH whose handshake is at 117 of the CLEAR above is taken in  Handled.
+                      ST_CLEAR_RISE. The CLEAR ends at 186 into ST_DRAIN and
+                      FLUSH_BUSY falls at 187 (185 and 186 before). CLEAR and FLUSH
+                      written together behind beats to all eight banks end FLUSH_BUSY
+                      at the edge that sets clr_start. A STATUS read afterwards
+                      returned 0x4.
+
+3 CLEAR in ST_INIT    Core reset alone, released after edge 116, and a CLEAR with its   Handled. No slack is left here.
+                      handshake at 133. The banks end their clear at E = 186, drained
+                      rises and the OR falls at E+2, ST_DRAIN is entered at E+3 with
+                      settled set at the same edge, and clr_start is set at E+4 = 190,
+                      as before. The CLEAR ends at 258. drained and settled each rise
+                      one edge later than before and now meet ST_DRAIN with no edge to
+                      spare. With a second stage clr_start moves to 191.
+
+3 Core reset          core_rst_n low for 16 cycles, once with the atomics still in the  Handled. IDLE now rises one edge before
+                      window and once with transfers in every bank (AGE_LIMIT 1). In    in_ready, two before the change.
+                      the first run the reset takes effect at A = 111, the ingress,
+                      window, dispatch and readback terms are reset at A+1 and drained
+                      rises at A+2, while the banks' flags fall at A+3 and bank_idle_q
+                      at A+4. IDLE therefore reads 1 from A+2 to A+4 (to A+3 before),
+                      but the AXI ready outputs are low from A, so no read returns it.
+                      After the release IDLE rises at 198 (197 before) and in_ready at
+                      199, as before. The second run ends normally and a CLEAR after
+                      it completes.
+
+3 Stated figures      The interface specification gives no cycle count for CLEAR,       No stated figure changes. After traffic
+                      FLUSH or IDLE. Its only figure on this path, in_ready and         IDLE, FLUSH_BUSY and clr_start move one
+                      rb_req_ready at the 73rd or 74th edge after core_rst_n rises      edge later (finding 2).
+                      (section 6.2), is unchanged, because ST_INIT waits for
+                      banks_clr_busy and not for drained. IDLE and CLEAR_BUSY still
+                      read 0 during the clear after a reset, and section 3 still
+                      describes bank_idle correctly.
+
+4 Check, false alarm  hbu_drain_check judges bank_idle in the cycle in which clr_start  No false alarm found.
+                      is high. The banks take that value at the drain_done edge,
+                      before clr_start reaches them, so a correct design reads all
+                      ones. At a core reset the check is off from the cycle in which
+                      core_rst rises, and flush_busy falls only at the next edge.
+                      ST_INIT can neither pulse clr_start nor end a FLUSH, and a FLUSH
+                      that ends at clr_start is judged at the same edge. No alarm in
+                      nine runs of the changed RTL (updates, readbacks, CLEAR, FLUSH,
+                      FLUSH during CLEAR, CLEAR and FLUSH over eight banks, CLEAR in
+                      ST_INIT and two mid-traffic resets).
+
+4 Check, strength     A copy whose drained ignores dispatch_empty and both idle halves  Catches a false drain. Cannot see a later
+                      fails drain_idle at 112 (clr_start and FLUSH end, bank_idle       bank_idle, which is no functional fault
+                      11111011), and so does a copy that ignores dispatch_empty alone.  (finding 2).
+                      A copy whose dispatch_empty leaves out credits_home fails it at
+                      208 (CLEAR) and 140 (FLUSH) on bank 0, one edge after clr_start
+                      and the FLUSH end at L+4. A second bank_idle stage fires no
+                      check and moves the FLUSH end to 119 and clr_start in ST_INIT to
+                      191. A copy without any bank_idle term fires no check and keeps
+                      the edges of the last commit. The check reads bank_idle, one
+                      cycle behind the bank pins, so a transfer in a spine register in
+                      the drain_done cycle is seen only by spine_drained.
+
+5 X, scan, synthesis  Four-state power-up with both resets low for 20 edges: bank_idle  Handled in the RTL. Scan shift,
+                      is X up to edge 5, bank_idle_q up to 6, drained and IDLE up to 7  equivalence and layout not run (finding
+                      (5, 5 and 6 before). The reset inputs rise after edge 19 and the  3).
+                      ingress stays in reset past that, so no X reaches its state or
+                      STATUS. bank_idle_q needs no reset, because the bank forces
+                      bank_idle low in its reset. Synthesis of the status logic alone
+                      (read_slang, synth, abc with the ASAP7 RVT TT libraries) drives
+                      each kept net from one AND4x1 or OR4x1, while without keep abc
+                      folds the halves into AND5 gates with the other terms. keep
+                      shapes the netlist only, not the placement. The eight flops join
+                      the top's scan chains.
+====================  ================================================================  ==========================================
+
+The findings below need a change or a test. None of them is a functional fault
+of the change.
+
+1. The credits now carry the drain alone. The plan, section 8.1, says that
+   either all credits at home or every bank_idle is enough and that the top
+   requires both. With bank_idle two edges late this no longer holds. A copy
+   whose dispatch_empty leaves out credits_home sets clr_start at L+4 (edge
+   207), when bank 0 has queued its transfer but not yet written it, and ends a
+   FLUSH at L+4 (139) in the same way, and hbu_drain_check fires at the next
+   edge. On the last commit the same copy tripped only spine_drained, and its
+   clr_start came at L+9 with bank 0 idle, because bank_idle fell in time for
+   settled to hold drain_done low. Section 8.1 should say that the credits are
+   required and that bank_idle is a later second term. The comment above
+   drained_next speaks of a one-cycle delay and of work passed on to a stage
+   whose own term is low, which is no longer true of the step from the lanes to
+   the banks. It should say that dispatch_empty stays low until the bank has
+   returned the credit, and the seven-line comment above the new flops can be
+   cut to two sentences. The pipeline model's top should take bank_idle two
+   edges late and be run with and without the wait for the credits (the model
+   was not read). Test: the project's bench shows hbu_drain_check failing once,
+   on the copy without credits_home, in a directed case that writes FLUSH and
+   one that writes CLEAR within two cycles of a single update to bank 0.
+
+2. The extra edge is not covered by any test. After traffic, drained, the end
+   of a FLUSH, the clr_start of a CLEAR and STATUS.IDLE each come one edge
+   later (a FLUSH ends at L+9 for an inner bank and at L+10 for an outer one),
+   and after a core reset IDLE rises one edge before in_ready instead of the
+   two given in design review section 10. No figure of the interface
+   specification changes, but a further stage would pass every check, as the
+   two-stage copy showed. The record of the change should state the one-edge
+   cost. Test: if the drain latency is to be held, a directed case that checks
+   the FLUSH end at L+9 and L+10 and the IDLE rise at L+7 and L+8 after one
+   update to banks 2 and 0, seen failing on the two-stage copy.
+
+3. The timing reason is not yet shown. The change cites -270 ps at global route
+   before repairs, while design review section 10 records +12.0 ps at SS on the
+   same drained path on the global route of sel-7g after its repairs. bank_idle
+   already leaves the bank from a flop, so the stage removes only the run
+   inside the bank from that flop to its pin. bank_idle_q of banks 0 and 7
+   still reaches drained over about 400 um in one cycle, now through a
+   four-input gate per half. The gain depends on bank_idle_q sitting at the
+   pins and on each half's gate sitting on its own side, which neither the RTL
+   nor keep arranges. Test: in the next global-route and routed runs, the setup
+   slack at SS from bank_idle to bank_idle_q and from bank_idle_q to drained
+   for banks 0 and 7, the hold slack at FF on the eight bank_idle_q inputs, and
+   then the scan shift simulation (eight more top flops), the four-state check
+   and equivalence on the new netlist.
+
+After the review the plan (section 8.1) and the comments above the status
+registers were corrected as finding 1 asks. In the project's bench with its
+bound checks, the changed RTL passes the cases ``commands``, ``resets``,
+``uniform``, ``readback``, ``overflow``, ``backpressure`` and ``events``. A
+copy whose drained register ignores the dispatcher and the banks fails
+``drain_idle`` (``commands``, edge 346, and a FLUSH end at edge 702). A copy
+whose dispatcher reports empty without its credits at home (finding 1) is
+caught in ``commands`` by the spine check (``spine_drained``, edge 4876), not
+by ``drain_idle``, because no bench case writes a FLUSH or a CLEAR within two
+cycles of a single update to an outer bank. Each case is covered as the
+table below gives.
+
+=====================  ============================================================
+Case                   Covered by
+=====================  ============================================================
+1 Inner, outer bank    ``drain_idle`` and ``spine_drained`` in the benches; the
+                       review's directed simulation for the edge numbers
+2 Readback             bench case ``readback`` with the bound checks
+3 Commands, resets     bench cases ``commands`` and ``resets`` with the bound
+                       checks; the one-edge later IDLE and FLUSH end have no test
+4 Drain check          the two broken copies above
+5 X, scan, synthesis   the four-state check (``make xcheck``); run sel-9 for the
+                       kept halves and the stage timing; scan shift and
+                       equivalence on a netlist with the stage not run
+=====================  ============================================================
+
+Open: a directed case for finding 1 (a FLUSH and a CLEAR within two cycles
+of one update to an outer bank), a test that holds the drain latency
+(finding 2), and the pipeline model run with the second register.

@@ -702,6 +702,7 @@ core reset copies, flag, event registers,   classes of run sel-4 (routed)       
 readback words without valid bits
 readback slot gates on registered state     classes of run sel-6                 none
 clear-busy stage registers                  repairs on the global route, sel-7g  10
+bank idle stage registers, status halves    repairs on the global route, sel-8   11
 ==========================================  ===================================  ========
 
 ==========================  =====================  ==================  ============
@@ -781,7 +782,12 @@ further rules, given below.
   bank's inputs, or a CLEAR that looks at it alone sends ``clr_start`` while a
   transfer is being captured. With that definition either all credits at home
   or every ``bank_idle`` is enough, and the top requires both. Directed case:
-  ``tests/cases/model_clear_after_traffic.txt``.
+  ``tests/cases/model_clear_after_traffic.txt``. Since ``bank_idle`` is
+  registered once more beside each bank's pin, it reaches the drained
+  register two cycles late, and the credits at home are required: a
+  dispatcher that reports empty without them sends ``clr_start`` while a
+  transfer is queued in an outer bank. The models were not run again with
+  the second register.
 * The explicit same-line check is not needed in the bank or the dispatcher.
   The common lock bit, or the common bank credits, with oldest-first selection
   keep one line in order, and dropping the check passes both models while

@@ -355,21 +355,36 @@ module hbu_top (
   logic [NUM_BANKS-1:0] clr_busy;
   logic [NUM_BANKS-1:0] clr_busy_q;
   logic [NUM_BANKS-1:0] bank_idle;
+  logic [NUM_BANKS-1:0] bank_idle_q;
   logic                 drained_next;
 
-  // The idle flags cross the whole spine, so the drained term is registered
-  // once here. Every term stays low until its work has passed on to a stage
-  // whose own term is low, so the one-cycle delay cannot report a false idle.
-  assign drained_next = ingress_empty & window_empty & dispatch_empty & (&bank_idle) & ~rb_busy;
-
-  // Each bank's clear-busy flag is registered beside its pin, so that a far
-  // bank's flag has a cycle of its own to reach the OR at the crossing. The
-  // ingress waits for the OR to rise and then fall, and after a core reset
-  // the OR is high from the reset's fifth cycle.
+  // Each bank's idle and clear-busy flags are registered beside its pins.
+  // A bank's idle flag then reaches the drained register two cycles late,
+  // so the drain rests on the credits at home while a transfer is in a bank.
   always_ff @(posedge core_clk) begin
-    clr_busy_q     <= clr_busy;
+    clr_busy_q  <= clr_busy;
+    bank_idle_q <= bank_idle;
+  end
+
+  // The west and east halves are kept apart, so that each half's gate sits
+  // on its own side of the column.
+  (* keep *) logic clr_busy_west;
+  (* keep *) logic clr_busy_east;
+  (* keep *) logic idle_west;
+  (* keep *) logic idle_east;
+
+  assign clr_busy_west = |clr_busy_q[NUM_BANKS/2-1:0];
+  assign clr_busy_east = |clr_busy_q[NUM_BANKS-1:NUM_BANKS/2];
+  assign idle_west     = &bank_idle_q[NUM_BANKS/2-1:0];
+  assign idle_east     = &bank_idle_q[NUM_BANKS-1:NUM_BANKS/2];
+
+  // The other terms are one cycle late. Each stays low until its work has
+  // passed on to a stage whose own term is low.
+  assign drained_next = ingress_empty & window_empty & dispatch_empty & idle_west & idle_east & ~rb_busy;
+
+  always_ff @(posedge core_clk) begin
     drained        <= drained_next;
-    banks_clr_busy <= |clr_busy_q;
+    banks_clr_busy <= clr_busy_west | clr_busy_east;
   end
 
   assign status_idle = drained & ~clear_busy & ~flush_busy;

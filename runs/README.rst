@@ -133,6 +133,12 @@ sel-5                8e3cea3+    grt      -467.8     -224,406    -28.8 FF    292
 sel-6                8e3cea3     grt      -435.8     -147,217    -8.5 FF     527         \-       \-            hbu_top-classes.rst
 sel-7                68db6a2     grt      -391.4     -154,160    -16.9 FF    458         \-       \-            hbu_top-classes.rst
 sel-7g               68db6a2+    grt      -84.4      -147        +4.1 FF     458         \-       \-            hbu_top-classes.rst
+sel-8                0d8e397     grt      -34.3      -128        +2.4 FF     267         \-       \-            hbu_top-classes.rst
+clk-9t               0d8e397+    cts      \-         \-          \-          \-          \-       \-            hbu_top-classes.rst
+sel-9                0d8e397+    grt      -30.0      -101        -39.3 FF    398         \-       \-            hbu_top-classes.rst
+clk-10               0d8e397+    grt      -65.8      -171        +1.7 FF     366         \-       \-            hbu_top-classes.rst
+sel-10               0d8e397+    grt      -108.3     -716        -5.0 FF     440         \-       \-            hbu_top-classes.rst
+ovf-1                68db6a2+    grt      \-         \-          \-          1,247       \-       \-            hbu_top-classes.rst
 ovf-2                68db6a2+    grt      \-         \-          \-          389         \-       \-            hbu_top-classes.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
@@ -197,8 +203,13 @@ extraction before any repair. Run sel-4e is the repair stage of commit
 c2f0138 on sel-4r; its area is the stage's cell area after repairs. Run
 sel-5 is commit 8e3cea3 without the readback change. Run sel-7g is the
 stage of flow/hbu_top/grt_repair.tcl as committed with it, on sel-7's global
-route; its overflow is that of sel-7's route before the stage. Run ovf-2 is
-sel-7's tree stage routed again with a smaller layer reserve. Run sel-4e-signoff
+route; its overflow is that of sel-7's route before the stage. Runs ovf-1 and
+ovf-2 are sel-7's tree stage routed again with 40 congestion iterations and
+with a smaller layer reserve. Run sel-8's
+timing is after the repairs on its global route, its overflow that of the
+global route before them. Runs clk-9t, sel-9, clk-10 and sel-10 carry the
+bank idle stage and the leaf groups of the commit that records them, as
+its record's table gives; clk-9t was stopped after the tree stage. Run sel-4e-signoff
 is ``signoff run`` on sel-4e's final stage; its TNS is the sign-off's
 rounded 177.5 ns and its DRC figure the router's one short, which also
 fails DRC and LVS there.

@@ -200,6 +200,10 @@ The global route leaves 458 gcell edges over capacity (M2 138, M4 141, M6
 or two tracks over on each edge. With less of M2 and M4 held back (0.45
 instead of 0.50) and of M6 and M7 (0.05 instead of 0.10), the same tree
 stage routed with 389 (run ovf-2), so the reserve alone does not clear it.
+With 40 congestion iterations instead of 15 (run ovf-1) the overflow went
+from 5,180 edges after 10 iterations to 2,198 after 20 and 215 after 30,
+and ended at 1,247 (951 on M6) after 2 hours 15 minutes, against 31 minutes
+for the flow's 15, so more iterations do not clear it either.
 
 Each bank's clear-busy flag is now registered beside its pin before the OR
 (rtl/hbu_top.sv, unit status), and the eight stage registers are held by
@@ -207,7 +211,120 @@ their pins before global placement. The change adds one cycle to both edges
 of the flag as the ingress sees it. Its review is section 10 of the design
 review, and the bound check ``clear_ready`` covers it.
 
-6 Not run
+6 Clear-busy stage at global route
+==================================
+
+Run sel-8 is commit 0d8e397 (the clear-busy stage registers held by their
+pins, and the repairs on the global route) built from synthesis on the bank
+views of sel-4 and judged after the repair stage.
+
+===============================  ============  ============
+Figure at global route           sel-7g        sel-8
+===============================  ============  ============
+overflow (M6)                    458 (173)     267 (118)
+wire length                      1,796,962 um  1,829,319 um
+setup at SS before repairs       -391.4 ps     -441.5 ps
+setup at SS after repairs        -84.4 ps      -34.3 ps
+setup TNS at SS after repairs    -146.8 ps     -127.5 ps
+setup at FF after repairs        +167.2 ps     +145.4 ps
+hold at FF after repairs         +4.1 ps       +2.4 ps
+pins over the slew limit         25            24
+===============================  ============  ============
+
+Eight endpoints miss at SS after the repairs. The drained register misses
+by 34.3 ps: bank 2's idle flag leaves its flop 439.6 ps after the bank's
+clock pin, because the flop drives 36.3 fF of top wire directly, and the
+AND over the status terms is spread from x = 300 to 430 um. The selection
+copy of slice 3 misses by 23.6 ps from the exit valid flags at the crossing
+(x = 414 um) to its age registers at x = 230 um. The clear-busy OR from the
+stage registers misses by 19.7 ps, because synthesis grouped bank 7's flag
+(x = 731 um) into an OR gate placed at x = 299 um, west of the column.
+dsp_valid[15] misses by 18.3 ps on the dispatch's own selection logic in
+the column. The reset copies meet.
+
+The flat clock check on sel-8's global route (before the repairs) reads
+core_clk insertion 598.8 ps, skew 110.6 ps, ctl_clk 427.9 ps and R0
+against MX 4.0 ps. Of the top's 10,191 clock pins, 272 are reached later than 590 ps,
+nearly all readback data port registers. They hang on two leaf groups: the
+root node's, padded to a mean of 523.2 ps with its latest register at
+551.0 ps on placement estimates, and tap 2's, whose 361 registers arrived
+at 551.8 ps before any pad, 42 ps over the target, because a tap is
+reached through a quarter node.
+
+7 Bank idle stage and leaf groups
+=================================
+
+The drained register now takes each bank's idle flag from a stage register
+beside the bank's pin (held there before global placement like the
+clear-busy stage), and the clear-busy OR and the idle AND are each split
+into a west and an east half kept through synthesis, so that each half's
+gate sits on its own side of the column. Its review is section 11 of the
+design review.
+
+A trial of the tree stage on that placement hung no register on a pair tap
+and set the register targets 14 ps lower (run clk-9t, stopped after the
+tree stage). The registers of tap 2 went to the crossing node, whose 470
+registers then arrived at 520.5 ps before any pad (548.8 ps at the latest),
+and the south branch's first node took 115 registers spread over 84 ps. The
+latest register moved from 551.0 to 572.9 ps on placement estimates, so the
+trial was stopped and its two changes were not kept.
+
+Run sel-9 is the RTL of the bank idle stage built from synthesis, with the
+tree stage as committed before it. Run clk-10 is sel-8's placement through
+a tree stage that gives every node's leaf registers one leaf driver for
+each group of at most 120, placed in its group and padded to it on its own
+(flow/hbu_top/clock.tcl, leaf groups). All figures are on global-route
+parasitics, after the repair stage, with the flat clock check's 5% late
+derate for the clock figures.
+
+===============================  ==========  ==========  ==========  ==========
+Figure at global route           sel-8       clk-10      sel-9       sel-10
+===============================  ==========  ==========  ==========  ==========
+RTL                              0d8e397     0d8e397     idle stage  idle stage
+leaf drivers                     one a node  per 120     one a node  per 120
+overflow (M6)                    267 (118)   366 (147)   398 (145)   440 (195)
+setup at SS before repairs       -441.5 ps   -422.7 ps   -430.7 ps   -489.3 ps
+setup at SS after repairs        -34.3 ps    -65.8 ps    -30.0 ps    -108.3 ps
+setup TNS at SS after repairs    -127.5 ps   -171.4 ps   -101.1 ps   -715.7 ps
+hold at FF after repairs         +2.4 ps     +1.7 ps     -39.3 ps    -5.0 ps
+core_clk insertion               598.8 ps    569.7 ps    575.9 ps    574.5 ps
+core_clk skew                    110.6 ps    80.0 ps     89.7 ps     86.6 ps
+top registers' spread            70.5 ps     36.1 ps     57.1 ps     40.4 ps
+ctl_clk insertion                427.9 ps    425.1 ps    411.1 ps    417.2 ps
+bank port R0 against MX          4.0 ps      4.5 ps      3.9 ps      4.9 ps
+===============================  ==========  ==========  ==========  ==========
+
+In sel-9 the drained, clear-busy and exit-valid classes are gone. Six
+endpoints miss at SS: the lane valid flags of the west outer pair
+(dsp_valid[0] and [1], -30.0 and -25.5 ps), whose registers the placer
+drew about 170 um west of the dispatch logic in the column towards the
+pair's spine registers, the core synchronizer into bank 6's and 7's reset
+copies (-19.1 ps) and two paths within 5 ps. The hold misses at FF are
+two scan inputs behind their two kept port repeaters: scan_in[0] into
+bank_idle_q[6] (-39.3 ps), which the chain stitch made the head of chain 0
+and whose clock arrives 82 ps after the mean that the port budget counts
+from, and scan_in[3] into a bank reset stage (-28.6 ps). The repair stage
+found 626 hold endpoints and left these two. The clock figures
+of sel-9 meet all four limits, from placement and tree differences alone.
+
+Clk-10 takes the top registers' spread from 70.5 to 36.1 ps on one
+placement, and the latest register from 598.8 to 567.3 ps. Run sel-10 is
+sel-9's placement through the tree stage with the leaf groups, and takes
+the spread from 57.1 to 40.4 ps. Both meet the core_clk limits on the
+global route, and sel-10 meets every clock limit. Setup at SS is worse in
+both: clk-10 on the clear-busy OR that sel-9's halves fix (-65.8 ps) and
+the reset copies (-40.6 ps), sel-10 on the reset copies (-108.3 ps), the
+lane valid flags of the outer pairs (-78.1 and -54.4 ps) and 17 more
+endpoints in the dispatch within -34 ps. On those paths the required times
+are within 2 ps of sel-9's and the data arrives up to 90 ps later, where
+the gate that joins ctl_phase and the core synchronizer for every reset
+copy sits at the west end and the repair's buffers took other places, so
+the loss is in the data paths' placement and repair, not in the clock.
+The reset copies' class moves by up to 90 ps between runs on the same
+placement, and it needs a change that takes that shared gate off the path
+to the far copies. The leaf groups are kept.
+
+8 Not run
 =========
 
 No detailed route, repair or sign-off of sel-5, sel-6, sel-7 or sel-7g. The placement

@@ -233,6 +233,35 @@ module hbu_clear_ready_check #(
 endmodule
 
 // ============================================================================
+// Top: banks idle at the end of a drain
+// ============================================================================
+
+// The drained register takes each bank's idle flag two cycles late. From
+// the first core reset on, every bank must be idle when a CLEAR pulses
+// clr_start and when a FLUSH ends.
+module hbu_drain_check #(
+  parameter int NUM_BANKS = 8
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic                 clr_start,
+  input logic                 flush_busy,
+  input logic [NUM_BANKS-1:0] bank_idle
+);
+
+  logic loaded = 1'b0;
+  logic flushing = 1'b0;
+
+  always @(posedge clk) begin
+    if (loaded && !rst && (clr_start === 1'b1 || (flushing && flush_busy === 1'b0)) && bank_idle !== '1)
+      hbu_tb.error($sformatf("drain_idle: %s with bank_idle %b", clr_start ? "clr_start" : "flush end", bank_idle));
+    flushing = flush_busy === 1'b1;
+    loaded   = loaded | (rst === 1'b1);
+  end
+
+endmodule
+
+// ============================================================================
 // Top: core reset copies
 // ============================================================================
 
@@ -434,6 +463,16 @@ bind hbu_top hbu_clear_ready_check #(
   .rb_req_ready (rb_req_ready),
   .clr_busy     (clr_busy),
   .bank_rst_n   (bank_rst_n)
+);
+
+bind hbu_top hbu_drain_check #(
+  .NUM_BANKS (8)
+) u_drain_check (
+  .clk        (core_clk),
+  .rst        (core_rst),
+  .clr_start  (clr_start),
+  .flush_busy (flush_busy),
+  .bank_idle  (bank_idle)
 );
 
 // Copies by number: 0 port, 1 window, 2 dispatch master selection, 3 to 6

@@ -22,11 +22,11 @@
 # bank's own insertion delay, about 230 ps against 500 to 570 ps on the
 # extraction of run sel-1e2), so the shorter run is the one into the bank.
 #
-# Clear-busy stage registers
-# Each bank's clear-busy flag is registered first beside its pin (RTL, unit
-# status), and the register is held in the spine row nearest to the pin, so
-# that the flag of a bank at one end of the spine crosses to the OR at the
-# crossing in a cycle of its own. In run sel-7g the flag of bank 1, whose
+# Bank flag stage registers
+# Each bank's clear-busy and idle flags are registered first beside its pins
+# (RTL, unit status), and each register is held in the spine row nearest to
+# its pin, so that the flag of a bank at one end of the spine crosses to the
+# gates at the crossing in a cycle of its own. In run sel-7g the flag of bank 1, whose
 # pin stands at the west end of the die, reached the OR's register at the
 # crossing through two OR gates placed 230 um apart and missed by 84.4 ps.
 #
@@ -171,24 +171,26 @@ if {$index == 0} {
 
 set stages 0
 foreach bank $banks {
-    set iterm [$bank findITerm clr_busy]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-        utl::error FLW 1099 "bank [$bank getName] has no clear-busy net"
-    }
-    set found {}
-    foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[regexp {^clr_busy_q\\?\[[0-9]+\\?\]} [$inst getName]] && [is_register $inst]} {
-            lappend found $inst
+    foreach {pin register} {clr_busy clr_busy_q bank_idle bank_idle_q} {
+        set iterm [$bank findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            utl::error FLW 1099 "bank [$bank getName] has no $pin net"
         }
+        set found {}
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[regexp "^$register\\\\?\\\[\[0-9\]+\\\\?\\\]" [$inst getName]] && [is_register $inst]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            utl::error FLW 1100 "bank [$bank getName] $pin drives [llength $found] stage registers, not 1"
+        }
+        lassign [pin_centre $iterm] pin_x pin_y
+        set y [expr {min(max($pin_y, $spine_bottom + $row_height), $spine_top - 2 * $row_height)}]
+        anchor [lindex $found 0] $pin_x $y
+        incr stages
     }
-    if {[llength $found] != 1} {
-        utl::error FLW 1100 "bank [$bank getName] clear-busy drives [llength $found] stage registers, not 1"
-    }
-    lassign [pin_centre $iterm] pin_x pin_y
-    set y [expr {min(max($pin_y, $spine_bottom + $row_height), $spine_top - 2 * $row_height)}]
-    anchor [lindex $found 0] $pin_x $y
-    incr stages
 }
 
 set status 0
@@ -203,4 +205,4 @@ foreach pattern {{^banks_clr_busy\$} {^drained\$}} {
 if {$status != 2} {
     utl::error FLW 1092 "found $status of the 2 bank status registers"
 }
-utl::info FLW 1093 "$index spine registers placed past the channels at [expr {round(100 * $run_share)}]% of their runs on, $stages clear-busy stage registers by their bank pins, $status status registers at the crossing"
+utl::info FLW 1093 "$index spine registers placed past the channels at [expr {round(100 * $run_share)}]% of their runs on, $stages bank flag stage registers by their pins, $status status registers at the crossing"

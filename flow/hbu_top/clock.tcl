@@ -19,6 +19,7 @@ namespace eval hbu {
     variable mirror_limit_um 1.0
     variable repeater_um     130.0
     variable gate_sinks      24
+    variable leaf_sinks      120
     variable gate_master     ICGx3_ASAP7_75t_L
     variable node_nets       {}
     variable node_points     {}
@@ -467,15 +468,44 @@ foreach iterm $sinks {
     dict lappend leaf_sinks [hbu::nearest_node $node_points [hbu::microns $x] [hbu::microns $y]] $iterm
 }
 
+# A node with more than leaf_sinks registers gets a leaf driver for each
+# group of them, placed in its group and padded to it on its own. With one
+# driver a node, the 361 registers nearest to tap 2 were reached at 551.8
+# ps before any pad (target 510 ps) and the root node's registers spread
+# over 33 ps, which the global route took to 597.4 and 598.8 ps with the
+# late derate (run sel-8). With a driver for every 120 registers, the same
+# placement's registers spread over 36.1 ps on the global route instead of
+# 70.5 ps, the latest at 567.3 ps (run clk-10).
 dict for {name members} $leaf_sinks {
-    lassign [dict get $node_points $name] x y
-    set leaf_net [hbu::add_clock_buffer $hbu::leaf_buffer clock_leaf_$name \
-        [hbu::leaf_net $name] $x $y]
-    foreach iterm $members {
-        $iterm connect $leaf_net
+    set count [expr {int(ceil(double([llength $members]) / $hbu::leaf_sinks))}]
+    if {$count <= 1} {
+        lassign [dict get $node_points $name] x y
+        set groups [list [lmap iterm $members { list $iterm $x $y }]]
+    } else {
+        set items {}
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            lappend items [list $iterm [hbu::microns $x] [hbu::microns $y]]
+        }
+        set groups [hbu::regroup [hbu::split_sinks $items $count]]
     }
-    lappend clock_nets [$leaf_net getName]
-    utl::info FLW 1002 [format "leaf %-12s %5d sinks" $name [llength $members]]
+    set index 0
+    foreach group $groups {
+        if {$count <= 1} {
+            lassign [dict get $node_points $name] x y
+            set driver clock_leaf_$name
+        } else {
+            lassign [hbu::gate_point $group] x y
+            set driver clock_leaf_${name}_$index
+        }
+        set leaf_net [hbu::add_clock_buffer $hbu::leaf_buffer $driver [hbu::leaf_net $name] $x $y]
+        foreach item $group {
+            [lindex $item 0] connect $leaf_net
+        }
+        lappend clock_nets [$leaf_net getName]
+        incr index
+    }
+    utl::info FLW 1002 [format "leaf %-12s %5d sinks, %d drivers" $name [llength $members] [llength $groups]]
 }
 
 # The leaf nets that feed copy drivers get a tree of their own
