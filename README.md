@@ -56,8 +56,8 @@ earlier run. The unit's best sign-off figures are those of run sel-1e2
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
 bc58155). The latest layout is run sel-4e (the top of commit 7838fac
 through the repair stage of commit c2f0138), whose route keeps two
-violations; the latest builds, sel-5, sel-6 and sel-7 (the RTL of
-commits 8e3cea3 and 814a978), were judged at global route.
+violations; the latest builds, sel-5 to sel-10, were judged at global
+route, sel-7g to sel-10 after the repairs on the global route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
@@ -246,24 +246,42 @@ commits 8e3cea3 and 814a978), were judged at global route.
   (-380.9 ps), the core synchronizer into the far reset copies (-269.2 ps)
   and the selection copies from the exit registers (-256.0 ps) lead.
 - Slew, setup and hold are now repaired on the global routes, in a stage
-  that detailed routing starts from (`make top-grt-repair`,
-  flow/hbu_top/grt_repair.tcl, runs/hbu_top-classes.rst, section 5). Most
-  of sel-7's worst paths ran through small gates sized on placement
-  estimates that drive detoured nets on the global route (an OR3x1 into
-  77.6 fF, 866 ps of slew). On sel-7's global route (run sel-7g) the stage
-  took setup at SS from -391.4 to -84.4 ps (TNS from -155 ns to -0.15 ns,
-  four endpoints left), the pins over the slew limit from 1,580 to 25 and
-  hold at FF from -16.9 to +4.1 ps. The clear-busy OR from the far banks
-  led (-84.4 ps), so each bank's flag is now registered beside its pin
-  (rtl/hbu_top.sv; review in doc/design_review.rst, section 10; bound check
-  `clear_ready`, seen failing on two broken copies); the ready outputs now
-  rise at the 73rd or 74th cycle after the core reset input rises. The
-  core synchronizer into the far reset copies is next (-21.2 ps). The flat
-  clock check now also reads global-route estimates (`CLOCK_ESTIMATE=
-  global_routing`); on sel-7g it gives core_clk insertion 599.6 ps, skew
-  111.4 ps, ctl_clk 422.1 ps and R0 against MX 3.9 ps. Lowering the global
-  router's layer reserve (M2 and M4 0.45, M6 and M7 0.05) left 389 gcell
-  edges over against 458.
+  that detailed routing starts from (commit 0d8e397, `make
+  top-grt-repair`, flow/hbu_top/grt_repair.tcl, runs/hbu_top-classes.rst,
+  section 5). Most of sel-7's worst paths ran through small gates sized on
+  placement estimates that drive detoured nets on the global route (an
+  OR3x1 into 77.6 fF, 866 ps of slew). On sel-7's global route (run
+  sel-7g) the stage took setup at SS from -391.4 to -84.4 ps (TNS from
+  -155 ns to -0.15 ns), the pins over the slew limit from 1,580 to 25 and
+  hold at FF from -16.9 to +4.1 ps.
+- The banks' clear-busy and idle flags are now registered beside each
+  bank's pins, and the status OR and AND are split into kept west and east
+  halves (commits 0d8e397 and 6a3839c; reviews in
+  doc/design_review.rst, sections 10 and 11; bound checks `clear_ready` and
+  `drain_idle`, each seen failing on broken copies; bench, coverage 99.6%
+  and 98.4%, mutants 100% and 95.0%, four-state check pass). The ready
+  outputs now rise at the 73rd or 74th cycle after the core reset input
+  rises. Run sel-8 (the clear-busy stage) reads -34.3 ps at SS after the
+  repairs and run sel-9 (both stages) -30.0 ps on six endpoints, the lane
+  valid flags of the west outer pair and the far reset copies leading
+  (runs/hbu_top-classes.rst, sections 6 and 7).
+- The tree stage now gives each node's leaf registers one driver for every
+  120, placed in its group and padded to it (commit 6a3839c,
+  flow/hbu_top/clock.tcl). The
+  flat clock check also reads global-route estimates now
+  (`CLOCK_ESTIMATE=global_routing`). On sel-8's placement the leaf groups
+  took the top registers' spread from 70.5 to 36.1 ps on the global route
+  (run clk-10), and on sel-9's from 57.1 to 40.4 ps (run sel-10), which
+  meets every clock limit there: core_clk insertion 574.5 ps, skew 86.6 ps,
+  ctl_clk 417.2 ps, R0 against MX 4.9 ps. Setup at SS in sel-10 is -108.3
+  ps, with the far reset copies' class 90 ps worse than in sel-9 on the
+  same placement: the gate that joins ctl_phase and the core synchronizer
+  for every copy sits at the west end, so that class needs an RTL change.
+- The global route of every run since sel-4 leaves 267 to 458 gcell edges
+  over capacity, nearly all horizontal in the spine between x = 200 and
+  500 um, one or two tracks over. A smaller layer reserve (run ovf-2: 389)
+  and 40 congestion iterations (run ovf-1: 1,247 after 2 hours 15 minutes)
+  do not clear it.
 
 ![Unit, final layout of run sel-1e2 (selection copies, clock routed first, route until clean, two rounds of the repair stage)](runs/hbu_top-sel-1e2.png)
 
@@ -365,6 +383,14 @@ packages when missing).
 
 Every open item also stands in signoff/pending, with its figure.
 
+- Global route overflow. Every global route since sel-4 leaves 267 to 458
+  gcell edges over capacity (sel-8 to sel-10: 267, 398, 440), nearly all
+  horizontal in the spine between x = 200 and 500 um and one or two tracks
+  over each. The detailed router has cleared such routes before (cf-1u,
+  sel-4r), but the route's entry condition asks for none. A smaller layer
+  reserve (run ovf-2, 389) and 40 congestion iterations (run ovf-1, 1,247)
+  do not clear it. A placement of the units in regions by their data flow
+  has not been tried.
 - Top detailed routing, DRC and LVS are clean on run cf-1u (clock routed
   first, route uncapped): 0 router violations, 0 DRC markers, 0 LVS shorts
   (runs/hbu_top-routing.rst, section 8), and again on eco-10, sel-1 and
@@ -395,13 +421,27 @@ Every open item also stands in signoff/pending, with its figure.
   814a978 removes the event counter, flag, reset, readback data and slot
   gate classes (runs/hbu_top-classes.rst); on the global route of sel-7
   (commit 68db6a2) setup reads -391.4 ps at SS and +94.4 ps at FF, led by
-  the window fold into the deltas. No repair runs on the
-  global route in the chain: there it recovers about 180 ps (grt-repair-1)
-  but does not end in bounded time. Nets near the crossing of the spine and
-  the column are routed several times longer than their pins' box, which
-  is what the repair stage's estimates miss and what most slew misses come
-  from.
-- Top clock balance. The H-tree now runs over the south banks
+  the window fold into the deltas. Slew, setup and hold are repaired on
+  the global route since commit 0d8e397, and detailed routing starts from
+  that stage: sel-7's global route reads -84.4 ps at SS after it (run
+  sel-7g), run sel-8 -34.3 ps on eight endpoints, run sel-9 (the bank flag
+  stages of commit 6a3839c) -30.0 ps on six (the lane valid flags of the
+  west outer pair and the far reset copies) with hold missed by 39.3 ps at
+  FF on a scan input, and run sel-10 (sel-9 with the leaf groups of the
+  tree stage) -108.3 ps on 22, the far reset copies leading, with hold
+  missed by 5.0 ps at FF. No design with these repairs has been
+  detail-routed yet, because the entry condition of the route (zero
+  overflow, setup no worse than -20 ps at SS, hold and the clock figures
+  met on global-route parasitics) is not met. Nets near the crossing of the
+  spine and the column are routed several times longer than their pins'
+  box, which is what the repair stage's estimates miss and what most slew
+  misses come from.
+- Top clock balance. On global-route estimates the flat clock figures
+  now meet every limit in runs sel-9 (575.9, 89.7, 411.1 and 3.9 ps) and
+  sel-10 (574.5, 86.6, 417.2 and 4.9 ps, with the leaf groups of commit
+  6a3839c), against 598.8, 110.6, 427.9 and 4.0 ps in sel-8
+  (runs/hbu_top-classes.rst, section 7); no layout with them has been
+  extracted yet. The H-tree now runs over the south banks
   (runs/hbu_top-clock-tree.rst), which halved the hold buffers and brought
   the registers' spread on the global route from 269 to 133 ps, but the
   global router still takes the run from the centre node to the west
