@@ -1203,3 +1203,214 @@ Case                   Covered by
 Open: a directed case for finding 1 (a FLUSH and a CLEAR within two cycles
 of one update to an outer bank), a test that holds the drain latency
 (finding 2), and the pipeline model run with the second register.
+
+12 Review of the east phase register
+====================================
+
+The change gives the five core reset copies at the east end (banks 4 to 7 and
+copy 9, outer_rst[1]) a kept phase register of their own, phase_east, loaded
+with the divider's next value phase_next. The review was given the customer
+requirements, sections 2.2 and 3.4 of the plan, sections 5 and 6 of the
+interface specification, section 9 of this document and the change, a diff of
+hbu_clkrst with the new bound check hbu_phase_copy_check. It read hbu_clkrst,
+hbu_reset_sync, hbu_icg, hbu_top and the two reset checks. hbu_clkrst was
+synthesized alone with the generic yosys synthesis (read_slang), once as
+changed and once with the keep attribute added to ctl_phase, and the second was
+mapped to the ASAP7 RVT cells with abc. A directed bench of hbu_clkrst with
+both checks compiled in was run four-state in Icarus and two-state from 60
+random starts in Verilator 5.046, on the change and on three broken copies of
+phase_east. The benches were kept outside the repository and deleted. The
+flow's own synthesis, placement, timing, gate-level simulation, the crossing
+check, the mutant runs, the constraints and the project's testbench were not
+run or read. Edges are counted from the start of a power-up reset, and a value
+named at edge n is the value a flop takes at that edge.
+
+The cases and their verdicts are listed below.
+
+====================  ================================================================  ==========================================
+Case                  Worked through                                                    Verdict
+====================  ================================================================  ==========================================
+1 Power-up            Both resets low before edge 1 and for 16 cycles. Both             Handled. The skew of one edge lies inside
+                      synchronizers assert at once, so phase_next is 1 before edge 1    the 16-cycle reset and only delays the
+                      whatever ctl_phase holds. From an all-X start ctl_phase and       east banks' reset by one edge. The copy
+                      phase_east are 1 at edge 1, core_rst and all 20 copies are 1 at   check reports it (finding 3).
+                      edge 2 and bank_rst_n is 0 at edge 4. With both inputs released
+                      after edge 16 the synchronizers rise at edge 18, and both phase
+                      registers, core_rst and every copy fall at edge 19. bank_rst_n
+                      rises at edge 21. No east copy differs from core_rst from edge 2
+                      on. From a two-state start the two registers are equal from edge
+                      1 in every case, because they share one D input. If ctl_phase
+                      powers up 1 and phase_east 0, core_rst and the west copies load
+                      at edge 1 and the east copies only at edge 2 (13 of 60 seeds,
+                      two edges where the simulated reset input started at 0 without a
+                      falling edge, which cannot happen in silicon).
+
+2 Core alone          16 cycles, asserted once in a cycle with ctl_phase low and once   Handled. No copy differed from core_rst in
+                      with it high. While ctl_sync_n is 1, phase_next is the inverse    the bench.
+                      of ctl_phase, so both registers keep toggling together. core_rst
+                      and all 20 copies rise at the first edge with the phase high and
+                      fall at the first such edge after the synchronizer rises.
+
+2 Control alone       16 cycles at either phase. The inverted core synchronizer output  Handled. ctl_phase continues as the
+                      stays 0, so every copy reloads 0 and both registers keep          specification states.
+                      toggling.
+
+2 Both, release       16 cycles at either phase, released core first and control        Handled in both orders and both phases.
+                      first, three cycles apart. Both registers are held at 1, and
+                      both fall at the edge after the first synchronizer rises. With
+                      the core released first, every copy falls at that edge. With the
+                      control released first, the copies fall at the first phase-high
+                      edge after the core synchronizer rises.
+
+2 Scan bypass         scan_mode high, core reset alone and both together, at either     Handled.
+                      phase. core_sync_n is the input itself, and both registers still
+                      take the same phase_next.
+
+3 Scan, no reset      A shift loads the two registers independently. At the first       Not a new hazard, because every copy
+                      functional edge both take phase_next, which reads ctl_phase       already held its own scan value before the
+                      only, so they agree from then on whatever was shifted in.         change. Neither the requirements nor the
+                      Shifted to core_rst and every copy 1, ctl_phase 0 and phase_east  interface specification require a reset
+                      1, with no reset afterwards: the east copies fall at the first    after a test (finding 5).
+                      edge, core_rst and the west copies at the second, and banks 4 to
+                      7 leave reset one edge before the others. With ctl_phase 1 and
+                      phase_east 0 the east copies fall two edges after the west. A
+                      core reset alone then brings every copy back to core_rst.
+
+4 Synthesis           As changed, ctl_phase has no keep attribute and opt_merge folds   Fault (finding 1). After the fix the gate
+                      it into the kept phase_east, which has the same clock and D       shared by the east copies is the east
+                      input. The netlist holds 19 plain flops instead of 20, and a      OAI211, and the synchronizer still reaches
+                      single register (phase_east's source line and attribute, output   it in one cycle (finding 2).
+                      net ctl_phase) drives the ctl_clk gate, phase_next and the load
+                      gate of all 20 copies, as before the change. With keep added to
+                      ctl_phase both registers survive. In the review's ASAP7 mapping
+                      each copy has one OAI21 of its own (with its feedback), and one
+                      OAI211 per phase register is shared, by the 15 west copies and
+                      by the 5 east copies. The east OAI211 joins phase_east with the
+                      core synchronizer's last stage and a NAND2 of core_rst_n and
+                      scan_mode (the bypass).
+
+5 Bound checks        hbu_phase_copy_check skips edge 1 and compares from edge 2, so    The phase check is sound and is the only
+                      it stays silent from an all-X start, with the resets asserted     check that covers phase_east. The copy
+                      late and from all 60 random starts. Three broken copies were      check gives a false alarm from a random
+                      run: phase_east loaded with the inverse of ctl_phase (it toggles  start (findings 3 and 4).
+                      without the forced term), with its own inverse, and with
+                      ctl_phase (one edge late). The phase check caught all three in
+                      every joint reset, power-up included. The copy check caught the
+                      first only at a joint reset released core first or together,
+                      never at a reset alone or with the control released first,
+                      because outside a joint reset that copy equals the design. It
+                      caught the second only when the random parity after a joint
+                      reset was wrong, and the third at every core reset.
+
+6 Crossings           phase_east loads only core_clk registers. Its D input carries     Handled in the RTL. Constraints and
+                      ctl_sync_n from the ctl_clk domain through phase_next, the same   crossing rules not read (finding 6).
+                      timed crossing between related clocks as ctl_phase, now to a
+                      second endpoint that can sit at the east end. No ctl_clk
+                      register reads it.
+
+6 Hold                The new short path is phase_east, the east OAI211 and a copy's    Low risk, unchecked (finding 6).
+                      OAI21, two gates at the east end. phase_next to phase_east is
+                      long. Both ends of the short path are core_clk flops that will
+                      be placed together, so it is at risk only where they sit on
+                      different leaf drivers.
+
+6 Documents           Plan section 2.2 has a new sentence on the east phase register,   Needs a change (finding 7).
+                      and the clock and reset row of the flop table in section 3.4
+                      goes from 43 to 44, which matches the RTL with both registers
+                      kept (43 in the netlist as changed). The same working copy of
+                      the plan also adds a row of bank flag stage registers (2 x 8),
+                      which belongs to other work. The totals of 9,439 flops and 3,440
+                      um2 add up.
+====================  ================================================================  ==========================================
+
+
+The findings below need a change or a test.
+
+1. Fault. ctl_phase must carry the keep attribute, like every copy and
+   core_rst. As changed, the generic synthesis of hbu_clkrst merges it into
+   phase_east and leaves one phase register that loads all 20 copies, which is
+   the net that missed setup before the change. With the attribute on both
+   registers the east copies load from phase_east alone. Test: the flow's
+   synthesis step shows two registers with phase_next as D input, and the
+   fan-out walk of section 9 (case 3) finds phase_east driving only the shared
+   east gate and the five east copies.
+
+2. Risk. The east copies keep a single-cycle path from the core synchronizer.
+   The shared east gate reads the synchronizer's last stage and the bypass
+   inputs as well as phase_east, and phase_next reaches phase_east in one
+   cycle, so wherever the placer puts phase_east and the gate, one leg still
+   crosses from the synchronizer to the east end within a cycle. The change
+   splits only the phase leg. Test: on the next placement, setup at SS from the
+   last stage of u_core_sync to each east copy, and from ctl_phase and
+   u_ctl_sync to phase_east. If the synchronizer leg misses, it can be split in
+   the same way, for example with a kept copy of the synchronizer's last stage
+   and bypass beside the east copies.
+
+3. Test. hbu_reset_copy_check starts after the first edge with ctl_phase high.
+   From a random two-state start with ctl_phase 1 and phase_east 0, the west
+   copies load at edge 1 and the east copies at edge 2, and the check reports
+   copies 10 and 15 to 18 at the next edge (13 of 60 seeds in the review's
+   bench, none in four-state). It must start after the first edge at which both
+   phase registers were high, and its comment must say so. Test: the power-up
+   case from a random start with both checks bound, with a seed that gives
+   ctl_phase 1 and phase_east 0 at time zero, passes after the fix and fails
+   before it.
+
+4. Test. The phase check has to be seen failing in the project's own bench (for
+   example on phase_east loaded with the inverse of ctl_phase, which only a
+   joint reset shows), and it must elaborate in the mutant build. Without
+   finding 1 the net phase_east is gone from a synthesized netlist. A mutant
+   that puts ctl_phase in place of phase_east in either load select behaves
+   like the design from edge 1 on, so it will survive and is to be listed as
+   equivalent.
+
+5. Specification. Section 6 of the interface specification says that both
+   resets must be asserted together at power-up but says nothing after a scan
+   test. It must require both resets together, as at power-up, before
+   functional use after a test, because the copies, and now the two phase
+   registers, hold shifted values until then. Test: the scan shift simulation
+   followed by a core reset of 16 cycles, with the copy check on, shows every
+   copy equal to core_rst from the first phase-high edge of that reset.
+
+6. Unchecked. Any constraint, crossing rule or waiver that names ctl_phase as
+   the endpoint of the path from the control synchronizer must name phase_east
+   too. The short path from phase_east through the east OAI211 to the copies
+   has no hold figure yet. Test: the crossing check on the synthesized netlist
+   reports phase_east like ctl_phase, and the hold report at FF covers the five
+   east copies.
+
+7. Documents. Plan section 2.2 must say that ctl_phase is kept as well, and
+   that the gate of the east copies still takes the synchronizer output in one
+   cycle. The clock and reset row of the flop table in section 3.4 (44) holds
+   only once finding 1 is fixed. The design review table needs a row for this
+   change. Test: the flop count of hbu_clkrst in the synthesized netlist equals
+   the table.
+
+After the review ``ctl_phase`` was given the keep attribute as finding 1
+asks, and the flow's generic synthesis of the reset block alone then keeps
+both phase registers (20 plain flops where there were 19). The copy check
+now starts after the first edge with both phase registers high (finding 3),
+the interface specification asks for both resets after a scan test
+(finding 5), and the plan says that both phase registers are kept and that
+the synchronizer still reaches the east copies in one cycle (finding 7). In
+the project's bench with its bound checks the changed RTL passes the cases
+``uniform``, ``readback``, ``commands``, ``overflow``, ``backpressure``,
+``resets`` (seeds 1 to 3) and ``events``, and a copy whose east phase
+toggles on its own fails ``phase_copy`` in ``commands`` and ``resets`` (12
+errors each). Each case is covered as the table below gives.
+
+=====================  ============================================================
+Case                   Covered by
+=====================  ============================================================
+1 Power-up             ``phase_copy`` and ``reset_copy`` in every bench case
+2 Resets alone         bench case ``resets``, the reset block's unit bench
+                       (tb_clkrst)
+3 Scan, no reset       the interface specification's rule (finding 5); no test
+4 Synthesis            the generic synthesis of the reset block; the flow's
+                       synthesis of the unit not yet run with it
+5 Bound checks         the broken copy above
+6 Crossings, hold      not yet run (no placement with the change)
+=====================  ============================================================
+
+The change has not been through a layout, so the setup of the synchronizer
+into the east copies (finding 2) and the hold on the new paths are open.

@@ -391,8 +391,9 @@ and ends three or four ``core_clk`` cycles after its input rises, always at a
 ``ctl_clk`` domain. The control reset takes effect at the next ``ctl_clk``
 edge and ends three ``ctl_clk`` edges after its input rises. Each must be held
 low for at least 16 ``core_clk`` cycles, alone or
-together. At power-up both must be asserted together, because the ``ctl_clk``
-divider takes a known phase only while both are in effect. The effect of each is given below.
+together. At power-up and after a scan test both must be asserted together,
+because the ``ctl_clk`` divider and its copy take a known phase only while
+both are in effect. The effect of each is given below.
 
 ============  =================================================================
 Reset         Effect

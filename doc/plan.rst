@@ -256,7 +256,11 @@ alike, one for each group of loads (ingress, port ready gating, window,
 dispatcher, each of the four dispatch slices, readback, event counters, each
 outer spine pair and each bank's reset stage), so that no reset net has to
 cross the die in the cycle after it. The flops carry the keep attribute,
-because synthesis otherwise merges them into one.
+because synthesis otherwise merges them into one. The copies of the east
+banks and the east spine registers load on a second phase register loaded
+with the divider's next value, so that the gate that joins the phase and
+the synchronizer for them stands at the east end. Both phase registers are
+kept. The synchronizer still reaches the east copies in one cycle.
 Every other flop has a synchronous reset because the ASAP7 scan flops have no
 asynchronous reset. The banks get ``core_rst`` through two more flops each.
 Every ready output is gated by the synchronized reset of its logic, so no port
@@ -422,9 +426,10 @@ lane registers                                  544     198
 dispatch selection copies (4 x 180)             720     262
 readback beat buffer and output                 1,300   473
 registers, AXI slave, event counters            351     128
-clock and reset                                 43      16
+clock and reset                                 44      16
+bank flag stage registers (2 x 8)               16      6
 spine registers of the outer pairs              1,064   388
-total                                           9,422   3,434
+total                                           9,439   3,440
 ==============================================  ======  ==========
 
 The window, exit buffer, dispatch and lane registers hold about 5,500 flops
@@ -703,6 +708,7 @@ readback words without valid bits
 readback slot gates on registered state     classes of run sel-6                 none
 clear-busy stage registers                  repairs on the global route, sel-7g  10
 bank idle stage registers, status halves    repairs on the global route, sel-8   11
+east phase register of the reset copies     classes of runs sel-9 and sel-10     12
 ==========================================  ===================================  ========
 
 ==========================  =====================  ==================  ============

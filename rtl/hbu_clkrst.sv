@@ -69,13 +69,18 @@ module hbu_clkrst #(
   localparam int COPIES = 10;
 
   logic [COPIES-1:0] copy_rst;
+  logic              phase_east;
 
+  // The last copy is the east spine registers'
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     logic rst;
+    logic load;
+
+    assign load = (c == COPIES - 1) ? phase_east : ctl_phase;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (ctl_phase) begin
+      if (load) begin
         rst <= ~core_sync_n;
       end
     end
@@ -90,8 +95,25 @@ module hbu_clkrst #(
   // so that ctl_clk runs at the core rate then and a single reset never
   // moves it. The synchronizer outputs assert at once, which also gives the
   // phase a known value in the first cycle of a power-up reset.
+  logic phase_next;
+
+  assign phase_next = (~core_sync_n & ~ctl_sync_n) | ~ctl_phase;
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    ctl_phase <= (~core_sync_n & ~ctl_sync_n) | ~ctl_phase;
+    ctl_phase <= phase_next;
+  end
+
+  // East phase
+  // The reset copies of the east banks and spine registers load on a phase
+  // register of their own, so that the gate joining the phase and the
+  // synchronizer for them can sit at the east end instead of beside the
+  // divider at the west end. It takes the divider's next value, so it
+  // equals ctl_phase from the first edge on. Both registers are kept,
+  // because synthesis otherwise merges them.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    phase_east <= phase_next;
   end
 
   hbu_icg u_ctl_gate (
@@ -120,10 +142,13 @@ module hbu_clkrst #(
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_reset
     logic core_rst_copy;
     logic stage;
+    logic load;
+
+    assign load = (b >= NUM_BANKS / 2) ? phase_east : ctl_phase;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      if (ctl_phase) begin
+      if (load) begin
         core_rst_copy <= ~core_sync_n;
       end
     end

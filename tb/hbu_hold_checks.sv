@@ -267,7 +267,9 @@ endmodule
 
 // Every load group takes the core reset from a register of its own, loaded
 // like core_rst. Each copy must equal core_rst in every cycle from the
-// first edge that loads them, which is the first with ctl_phase high. The
+// first edge that loads them all, the first with both phase registers high
+// (from a random start the east phase can differ from ctl_phase before the
+// first edge). The
 // check is bound in hbu_clkrst at the copies' outputs, because the mutant
 // runs build this bench on a flattened netlist, where paths into the top's
 // instances do not resolve.
@@ -276,6 +278,7 @@ module hbu_reset_copy_check #(
 ) (
   input logic              clk,
   input logic              ctl_phase,
+  input logic              phase_east,
   input logic              core_rst,
   input logic [COPIES-1:0] copy_rst
 );
@@ -289,7 +292,25 @@ module hbu_reset_copy_check #(
           hbu_tb.error($sformatf("reset_copy: copy %0d holds %b, core_rst %b", c, copy_rst[c], core_rst));
       end
     end
-    loaded = loaded | (ctl_phase === 1'b1);
+    loaded = loaded | (ctl_phase === 1'b1 && phase_east === 1'b1);
+  end
+
+endmodule
+
+// The east reset copies load on a phase register of their own, which must
+// equal ctl_phase from the first edge on.
+module hbu_phase_copy_check (
+  input logic clk,
+  input logic ctl_phase,
+  input logic phase_east
+);
+
+  logic started = 1'b0;
+
+  always @(posedge clk) begin
+    if (started && phase_east !== ctl_phase)
+      hbu_tb.error($sformatf("phase_copy: east phase %b, ctl_phase %b", phase_east, ctl_phase));
+    started = 1'b1;
   end
 
 endmodule
@@ -481,14 +502,21 @@ bind hbu_top hbu_drain_check #(
 bind hbu_clkrst hbu_reset_copy_check #(
   .COPIES (19)
 ) u_reset_copy_check (
-  .clk       (core_clk),
-  .ctl_phase (ctl_phase),
-  .core_rst  (core_rst),
-  .copy_rst  ({g_bank_reset[7].core_rst_copy, g_bank_reset[6].core_rst_copy,
-               g_bank_reset[5].core_rst_copy, g_bank_reset[4].core_rst_copy,
-               g_bank_reset[3].core_rst_copy, g_bank_reset[2].core_rst_copy,
-               g_bank_reset[1].core_rst_copy, g_bank_reset[0].core_rst_copy,
-               outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst, port_rst})
+  .clk        (core_clk),
+  .ctl_phase  (ctl_phase),
+  .phase_east (phase_east),
+  .core_rst   (core_rst),
+  .copy_rst   ({g_bank_reset[7].core_rst_copy, g_bank_reset[6].core_rst_copy,
+                g_bank_reset[5].core_rst_copy, g_bank_reset[4].core_rst_copy,
+                g_bank_reset[3].core_rst_copy, g_bank_reset[2].core_rst_copy,
+                g_bank_reset[1].core_rst_copy, g_bank_reset[0].core_rst_copy,
+                outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst, port_rst})
+);
+
+bind hbu_clkrst hbu_phase_copy_check u_phase_copy_check (
+  .clk        (core_clk),
+  .ctl_phase  (ctl_phase),
+  .phase_east (phase_east)
 );
 
 // Counters by number: 0 atomics, 1 beats, 2 stalls, 3 hits, 4 updates,
