@@ -276,7 +276,12 @@ route, sel-7g to sel-10 after the repairs on the global route.
   ctl_clk 417.2 ps, R0 against MX 4.9 ps. Setup at SS in sel-10 is -108.3
   ps, with the far reset copies' class 90 ps worse than in sel-9 on the
   same placement: the gate that joins ctl_phase and the core synchronizer
-  for every copy sits at the west end, so that class needs an RTL change.
+  for every copy sits at the west end. The east copies now load on a kept
+  phase register of their own, so that their gate can stand at the east
+  end (commit c57ae6e; review in doc/design_review.rst, section 12; bound
+  check `phase_copy`, seen failing on a broken copy; bench, coverage,
+  mutants and the four-state check pass). It has not been through a layout
+  yet.
 - The global route of every run since sel-4 leaves 267 to 458 gcell edges
   over capacity, nearly all horizontal in the spine between x = 200 and
   500 um, one or two tracks over. A smaller layer reserve (run ovf-2: 389)
