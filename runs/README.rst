@@ -138,6 +138,7 @@ clk-9t               0d8e397+    cts      \-         \-          \-          \- 
 sel-9                0d8e397+    grt      -30.0      -101        -39.3 FF    398         \-       \-            hbu_top-classes.rst
 clk-10               0d8e397+    grt      -65.8      -171        +1.7 FF     366         \-       \-            hbu_top-classes.rst
 sel-10               0d8e397+    grt      -108.3     -716        -5.0 FF     440         \-       \-            hbu_top-classes.rst
+sel-11               c57ae6e     grt      -32.8      -163        -11.8 FF    567         \-       \-            hbu_top-classes.rst
 ovf-1                68db6a2+    grt      \-         \-          \-          1,247       \-       \-            hbu_top-classes.rst
 ovf-2                68db6a2+    grt      \-         \-          \-          389         \-       \-            hbu_top-classes.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt

@@ -324,7 +324,45 @@ The reset copies' class moves by up to 90 ps between runs on the same
 placement, and it needs a change that takes that shared gate off the path
 to the far copies. The leaf groups are kept.
 
-8 Not run
+8 East phase register
+=====================
+
+Run sel-11 is commit c57ae6e built from synthesis: the repairs on the
+global route, the bank flag stages, the leaf groups and the east reset
+copies on a phase register of their own. Its figures are on global-route
+parasitics after the repair stage.
+
+===============================  ============
+Figure at global route           sel-11
+===============================  ============
+overflow (M6)                    567 (284)
+wire length                      1,876,380 um
+setup at SS before repairs       -382.3 ps
+setup at SS after repairs        -32.8 ps
+setup TNS at SS after repairs    -163.1 ps
+setup at FF after repairs        +142.1 ps
+hold at FF after repairs         -11.8 ps
+core_clk insertion               579.8 ps
+core_clk skew                    89.9 ps
+ctl_clk insertion                430.5 ps
+bank port R0 against MX          5.4 ps
+===============================  ============
+
+The east copies leave the list. Eight endpoints miss at SS, six of them
+reset copies of the centre (the window, the dispatcher, three dispatch
+slices and the readback, -10.3 to -32.8 ps), and two credit registers of
+dispatch slice 0 (-17.7 and -12.1 ps). The core synchronizer now stands at
+the centre (x = 414.5 um), and the gate that joins it with ctl_phase for
+the copies still on the divider sits beside the divider at x = 104.4 um,
+so the centre copies are reached through the west end and back. Only the
+copies of the west end (the ports and ingress, the event counters, the
+west spine registers and banks 0 to 3) need the divider itself, and the
+centre copies can load on the second phase register as the east ones do.
+The ctl_clk insertion has read 411.1 to 430.5 ps over sel-7g to sel-11,
+independent of the leaf groups, against its limit of 420 ps. The hold miss
+at FF was not traced.
+
+9 Not run
 =========
 
 No detailed route, repair or sign-off of sel-5, sel-6, sel-7 or sel-7g. The placement

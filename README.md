@@ -280,8 +280,12 @@ route, sel-7g to sel-10 after the repairs on the global route.
   phase register of their own, so that their gate can stand at the east
   end (commit c57ae6e; review in doc/design_review.rst, section 12; bound
   check `phase_copy`, seen failing on a broken copy; bench, coverage,
-  mutants and the four-state check pass). It has not been through a layout
-  yet.
+  mutants and the four-state check pass). Run sel-11 (commit c57ae6e from
+  synthesis, runs/hbu_top-classes.rst, section 8) reads -32.8 ps at SS on
+  eight endpoints after the repairs on its global route: the east copies
+  are gone from the list, and six copies of the centre, still loaded on
+  the divider's gate at the west end, lead; hold misses by 11.8 ps at FF,
+  ctl_clk insertion is 430.5 ps against 420 ps and the overflow is 567.
 - The global route of every run since sel-4 leaves 267 to 458 gcell edges
   over capacity, nearly all horizontal in the spine between x = 200 and
   500 um, one or two tracks over. A smaller layer reserve (run ovf-2: 389)
