@@ -56,8 +56,8 @@ earlier run. The unit's best sign-off figures are those of run sel-1e2
 repair stage as the chain of commit 8ce42d1 runs them, sign-off at commit
 bc58155). The latest layout is run sel-4e (the top of commit 7838fac
 through the repair stage of commit c2f0138), whose route keeps two
-violations; the latest builds, sel-5 to sel-10, were judged at global
-route, sel-7g to sel-10 after the repairs on the global route.
+violations; the latest builds, sel-5 to sel-11, were judged at global
+route, sel-7g to sel-11 after the repairs on the global route.
 
 - The project's flat timing check (`make flat-timing`) now times shift
   mode correctly (commit 6d2fc29, run own-checks-4 on the rel-2 outputs,
