@@ -13,12 +13,12 @@ module hbu_clkrst #(
   output logic                 ctl_clk,
   output logic                 ctl_phase,
   output logic                 core_rst,
-  output logic                 core_rst_ctl,
   output logic                 port_rst,
   output logic                 window_rst,
   output logic                 dispatch_rst,
   output logic [3:0]           slice_rst,
   output logic                 readback_rst,
+  output logic                 readback_rst_next,
   output logic                 events_rst,
   output logic [1:0]           outer_rst,
   output logic                 ctl_rst,
@@ -37,28 +37,21 @@ module hbu_clkrst #(
     .rst_n_out (core_sync_n)
   );
 
-  // The core reset changes only at ctl_clk edges, where a ctl_clk copy of it
-  // changes too. The AXI ready outputs are gated by that copy, so they need
-  // no path from a core_clk register inside the AXI output budget.
-  // Every copy of core_rst below is kept, and core_rst itself too, because
-  // a register without the attribute is merged into a kept one of the same
-  // inputs.
-  // core_rst and port_rst load on one phase register, so that the ingress
-  // and its ready outputs enter reset in the same cycle even when a reset
-  // assertion races a ctl_clk edge.
+  // core_rst resets the ingress and gates the AXI ready outputs, so the
+  // logic that takes commands and the ports that accept them enter reset
+  // on one register. It is clocked by ctl_clk, so the AXI outputs need no
+  // path from a core_clk register inside their budget. Every register below
+  // is kept, because one without the attribute is merged into a kept one of
+  // the same inputs.
   (* keep *)
-  always_ff @(posedge core_clk) begin
-    if (phase_spine) begin
-      core_rst <= ~core_sync_n;
-    end
-  end
-
   always_ff @(posedge ctl_clk) begin
-    core_rst_ctl <= ~core_sync_n;
+    core_rst <= ~core_sync_n;
   end
 
   // A copy of the core reset for the ingress and readback ready outputs,
-  // kept through synthesis so that it can sit beside their pins.
+  // kept through synthesis so that it can sit beside their pins. The ready
+  // outputs are gated by it and by core_rst, so they are low whichever of
+  // the two resolves a reset assertion first.
   (* keep *)
   always_ff @(posedge core_clk) begin
     if (phase_spine) begin
@@ -93,6 +86,11 @@ module hbu_clkrst #(
 
     assign copy_rst[c] = rst;
   end
+
+  // The value the readback copy (spine phase) takes at the next edge. The
+  // readback output registers clear on it, so rb_valid falls at the edge
+  // where the reset takes effect without a gate on the output path.
+  assign readback_rst_next = phase_spine ? ~core_sync_n : readback_rst;
 
   assign {outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst} = copy_rst;
 

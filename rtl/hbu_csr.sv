@@ -83,6 +83,15 @@ module hbu_csr #(
   assign s_axil_wready  = w_ready_q & port_enable;
   assign s_axil_arready = ar_ready_q & port_enable;
 
+  // The response valids are gated by the control reset, so that a pending
+  // response is dropped at the edge where the reset takes effect. Their
+  // registers clear one ctl_clk edge later.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axil_bvalid = bvalid_q & ~rst;
+  assign s_axil_rvalid = rvalid_q & ~rst;
+
   // ==========================================================================
   // Write channel
   // ==========================================================================
@@ -151,7 +160,7 @@ module hbu_csr #(
   end
 
   // A response still waiting for bready keeps the channel closed
-  assign resp_blocked = resp_pending | (s_axil_bvalid & ~s_axil_bready);
+  assign resp_blocked = resp_pending | (bvalid_q & ~s_axil_bready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,7 +169,7 @@ module hbu_csr #(
       addr_held     <= 1'b0;
       data_held     <= 1'b0;
       resp_pending  <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       s_axil_bresp  <= RESP_OKAY;
     end else begin
       aw_ready_q   <= ~have_addr & ~resp_blocked;
@@ -172,9 +181,9 @@ module hbu_csr #(
         s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
       if (resp_pending) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
@@ -257,20 +266,20 @@ module hbu_csr #(
     if (rst) begin
       ar_ready_q    <= 1'b1;
       read_pending  <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       s_axil_rdata  <= '0;
       s_axil_rresp  <= RESP_OKAY;
     end else begin
-      ar_ready_q   <= ~ar_fire & ~read_pending & ~(s_axil_rvalid & ~s_axil_rready);
+      ar_ready_q   <= ~ar_fire & ~read_pending & ~(rvalid_q & ~s_axil_rready);
       read_pending <= ar_fire;
       if (ar_fire) begin
         s_axil_rdata <= read_value;
         s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end
       if (read_pending) begin
-        s_axil_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
       end
     end
   end

@@ -196,8 +196,10 @@ module hbu_ingress (
   logic                        beat_accept;
   mark_t                       in_mark;
 
-  assign in_ready     = in_ready_q & ~port_rst;
-  assign rb_req_ready = rb_req_ready_q & ~port_rst;
+  // Both reset registers gate the readies, so that no transfer is taken
+  // while either has caught a reset assertion the other has not.
+  assign in_ready     = in_ready_q & ~port_rst & ~rst;
+  assign rb_req_ready = rb_req_ready_q & ~port_rst & ~rst;
   assign rb_accept    = rb_req_valid & rb_req_ready;
   assign beat_accept  = in_ready & |in_valid;
 

@@ -7,6 +7,7 @@ module hbu_readback #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_next,
   input  logic                     scan_en,
   input  logic                     rb_accept,
   output logic                     rb_busy,
@@ -75,7 +76,6 @@ module hbu_readback #(
       arrive_index <= '0;
       filled       <= '0;
       rb_beat      <= '0;
-      rb_valid     <= 1'b0;
       busy_q       <= 1'b0;
       beats_due    <= 1'b0;
       evt_read     <= 1'b0;
@@ -90,13 +90,28 @@ module hbu_readback #(
       end
       filled   <= filled_next;
       rb_beat  <= beat_next;
-      rb_valid <= filled_next[beat_next];
       if (rb_accept) begin
         busy_q <= 1'b1;
       end else if (last_take) begin
         busy_q <= 1'b0;
       end
       evt_read <= last_take;
+    end
+  end
+
+  // Output clear
+  // rb_valid and rb_data clear on the reset copy's next value as well, so
+  // that they are low from the edge at which the reset takes effect, with no
+  // gate between their registers and the pins.
+  logic out_clear;
+
+  assign out_clear = rst | rst_next;
+
+  always_ff @(posedge clk) begin
+    if (out_clear) begin
+      rb_valid <= 1'b0;
+    end else begin
+      rb_valid <= filled_next[beat_next];
     end
   end
 
@@ -155,7 +170,7 @@ module hbu_readback #(
                     | ({256{after_arriving}} & beat_data);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (out_clear) begin
       rb_data <= '0;
     end else if (take) begin
       rb_data <= after_data;

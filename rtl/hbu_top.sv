@@ -53,15 +53,15 @@ module hbu_top (
   // ==========================================================================
 
   // The core reset is held in one register per load group, and core_rst
-  // itself serves the ingress.
+  // itself serves the ingress and the AXI ready gating.
   logic                 ctl_clk;
   logic                 core_rst;
-  logic                 core_rst_ctl;
   logic                 port_rst;
   logic                 window_rst;
   logic                 dispatch_rst;
   logic [3:0]           slice_rst;
   logic                 readback_rst;
+  logic                 readback_rst_next;
   logic                 events_rst;
   logic [1:0]           outer_rst;
   logic                 ctl_rst;
@@ -76,12 +76,12 @@ module hbu_top (
     .ctl_clk    (ctl_clk),
     .ctl_phase  (ctl_phase),
     .core_rst     (core_rst),
-    .core_rst_ctl (core_rst_ctl),
     .port_rst     (port_rst),
     .window_rst   (window_rst),
     .dispatch_rst (dispatch_rst),
     .slice_rst    (slice_rst),
     .readback_rst (readback_rst),
+    .readback_rst_next (readback_rst_next),
     .events_rst   (events_rst),
     .outer_rst    (outer_rst),
     .ctl_rst      (ctl_rst),
@@ -111,7 +111,7 @@ module hbu_top (
   hbu_csr #(.NUM_BANKS(NUM_BANKS)) u_csr (
     .clk            (ctl_clk),
     .rst            (ctl_rst),
-    .core_rst       (core_rst_ctl),
+    .core_rst       (core_rst),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -313,6 +313,7 @@ module hbu_top (
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) u_readback (
     .clk            (core_clk),
     .rst            (readback_rst),
+    .rst_next       (readback_rst_next),
     .scan_en        (scan_en),
     .rb_accept      (rb_accept),
     .rb_busy        (rb_busy),
