@@ -120,7 +120,8 @@ throughput.
 ------------
 
 A readback request is transferred at an edge at which ``rb_req_valid`` and
-``rb_req_ready`` are both high. At most one readback is outstanding.
+``rb_req_ready`` are both high. The master may change or drop a request while
+``rb_req_ready`` is low. At most one readback is outstanding.
 ``rb_req_ready`` falls in the cycle after a request is accepted and rises again
 in the cycle after the last beat of its response has been taken.
 ``rb_req_ready`` is also low while the core logic is in reset, during the
@@ -142,18 +143,19 @@ With ``rb_req_clear`` high (READ_CLEAR), the line's 32 counters are set to zero
 after they are read, with no atomic lost between the read and the clear: every
 atomic accepted after the request is counted from zero.
 
-Without contention the first beat is valid about 14 cycles after the request
-is accepted. The latency is longer while the unit is back-pressured.
+Without contention the first beat is valid at the 12th to 16th ``core_clk``
+edge after the edge that accepts the request. The latency is longer while the
+unit is back-pressured.
 
 2.5 Throughput
 --------------
 
-The unit accepts four atomics in every cycle when the atomics of each cycle
-fall in the 256 bins of one aligned histogram (bins ``256n`` to ``256n+255``),
-whatever their order. With bins drawn uniformly over all 16,384 bins it
-accepts at least two atomics per cycle on average. Each bank performs at most
-one line update in two cycles, and at most one update of a single line in
-three cycles.
+The unit accepts four atomics in every cycle when every atomic falls in the
+same aligned histogram of 256 bins (bins ``256n`` to ``256n+255``) with
+increment 1, whatever their order. With bins drawn uniformly over all 16,384
+bins it accepts at least two atomics per cycle on average. Each bank performs
+at most one line update in two cycles, and at most one update of a single line
+in three cycles.
 
 2.6 AXI4-Lite slave
 -------------------
@@ -161,10 +163,11 @@ three cycles.
 The slave follows the AXI4-Lite protocol on ``ctl_clk``. Its ready outputs
 come from registers and never depend on a valid input in the same cycle. A
 write address and its data may arrive in either order or together. One write
-and one read are handled at a time, independently. The write response follows
-the later of the two handshakes by one ``ctl_clk`` cycle. The read data follows
-the read address handshake by one ``ctl_clk`` cycle. ``s_axil_bvalid`` and
-``s_axil_rvalid`` hold until taken.
+and one read are handled at a time, independently. A write takes effect at the
+edge of its later handshake. The write response follows the later of the two
+handshakes by one ``ctl_clk`` cycle. The read data follows the read address
+handshake by one ``ctl_clk`` cycle. ``s_axil_bvalid`` and ``s_axil_rvalid``
+hold until taken.
 
 Addresses are byte addresses. Bits ``[1:0]`` are ignored. An address outside
 the map of section 4 returns SLVERR: a write to it has no effect, and a read
@@ -187,14 +190,23 @@ as one UPDATE transfer only in these cases:
 * AGE_LIMIT cycles have passed since the beat that started it was accepted;
 * one of its deltas reaches 192;
 * a joining beat could carry a delta past 255, judged by a bound equal to the
-  sum, over the entry's beats, of the bitwise OR of each beat's valid
-  increments (the entry then leaves first, and the beat starts it afresh);
+  sum, over the entry's beats, of the bitwise OR of each beat's same-bin
+  sums (the entry then leaves first, and the beat starts it afresh);
 * its entry is taken for another line;
 * FLUSH or CLEAR;
 * a readback names its line.
 
+Without other traffic, an entry leaves two cycles after the beat that took one
+of its deltas to 192 was accepted. A beat of its line accepted one cycle after
+that beat is added to the entry, one accepted two cycles after it counts as a
+hit in EVT_HITS and starts the entry afresh, and a new line accepted in either
+cycle does not find the slot free and takes the oldest entry if no other is
+free.
+
 With no other traffic, a beat accepted fewer than AGE_LIMIT cycles after the
-beat that started its line's entry joins that entry.
+beat that started its line's entry joins that entry, and one accepted exactly
+AGE_LIMIT cycles after it counts as a hit and starts the entry afresh (one
+UPDATE for the old entry and one for the new).
 
 3 Bank partition
 ================
@@ -295,8 +307,9 @@ CONFIG        11:8   window entries (6)
 ============  =====  ===========================================================
 
 A field takes a write only where the byte strobe of its byte is set. A write
-of 0 to AGE_LIMIT stores 1, and a write above 16 stores 16. Event counters are
-32 bits and wrap. They count in ``core_clk`` cycles as follows:
+of 0 to AGE_LIMIT stores 1, and a write above 16 stores 16, judged on the
+written word, in which a byte without its strobe counts as 0. Event counters
+are 32 bits and wrap. They count in ``core_clk`` cycles as follows:
 
 * EVT_ATOMICS: valid lanes of each accepted beat;
 * EVT_BEATS: accepted beats with at least one valid lane;
@@ -314,22 +327,24 @@ summed over beats, and EVT_UPDATES at most EVT_ATOMICS, once the unit is idle.
 ------------
 
 A write to CONTROL with a command bit set is sampled by the core logic at the
-``ctl_clk`` edge that follows the write's data handshake (two ``core_clk``
-cycles later). Call that ``core_clk`` edge S. The write response is given at
-edge S. STATUS shows the command busy from edge S until the command is done,
-so a read of STATUS issued after the write response never misses it.
+``ctl_clk`` edge that follows the later of the write's address and data
+handshakes (two ``core_clk`` cycles later). Call that ``core_clk`` edge S. The
+write response is given at edge S. STATUS shows the command busy from edge S
+until the command is done, so a read of STATUS issued after the write response
+never misses it.
 
 * CLEAR. Atomics accepted at or before S are counted and then cleared. From
   the cycle after S, ``in_ready`` and ``rb_req_ready`` are low while the unit
   drains its window and banks and then writes every line to zero. They rise
   again when CLEAR_BUSY falls, and atomics accepted after that count from zero.
-  A readback outstanding at S completes first, with the counts before the
-  clear, so CLEAR_BUSY stays high while the master holds ``rb_ready`` low on
-  its beats.
+  A readback accepted at or before S completes first, with the counts before
+  the clear, so CLEAR_BUSY stays high while the master holds ``rb_ready`` low
+  on its beats.
 * FLUSH. From the cycle after S, ``in_ready`` and ``rb_req_ready`` are low
   while every atomic accepted at or before S is written to the banks. They rise
   when FLUSH_BUSY falls. FLUSH changes no count.
-* EVENT_CLEAR. Every event counter reads 0 after S and counts on from there.
+* EVENT_CLEAR. Every event counter reads 0 after S, events at edge S
+  included, and counts on from there.
 * Bits set together are carried out in the order EVENT_CLEAR, FLUSH, CLEAR. A
   command written while the same command is busy is merged into it.
 
@@ -375,6 +390,7 @@ cycle. A reset of one domain
 alone neither stops ``ctl_clk`` nor moves its phase.
 
 In shift mode (``scan_en`` high) ``ctl_clk`` equals ``core_clk``.
+``core_clk`` may be stopped, low, outside reset.
 
 6 Resets
 ========
@@ -383,13 +399,14 @@ In shift mode (``scan_en`` high) ``ctl_clk`` equals ``core_clk``.
 ---------------
 
 ``core_rst_n`` resets the core logic and the banks. ``ctl_rst_n`` resets the
-AXI4-Lite slave and the registers. Both assert asynchronously into their
-synchronizers. The core reset takes effect on the logic at the first
-``ctl_clk`` edge after its input falls (one or two ``core_clk`` cycles later)
-and ends three or four ``core_clk`` cycles after its input rises, always at a
-``ctl_clk`` edge, so that the AXI ready outputs follow it within the
-``ctl_clk`` domain. The control reset takes effect at the next ``ctl_clk``
-edge and ends three ``ctl_clk`` edges after its input rises. Each must be held
+AXI4-Lite slave, AGE_LIMIT and pending commands, and keeps the event counters.
+Both assert asynchronously into their synchronizers. The core reset takes
+effect on the logic at the first ``ctl_clk`` edge after its input falls (one or
+two ``core_clk`` cycles later) and ends three or four ``core_clk`` cycles after
+its input rises, always at a ``ctl_clk`` edge, so that the AXI ready outputs
+follow it within the ``ctl_clk`` domain. The control reset takes effect at
+the next ``ctl_clk`` edge and ends three ``ctl_clk`` edges after its input
+rises. Each must be held
 low for at least 16 ``core_clk`` cycles, alone or
 together. At power-up and after a scan test both must be asserted together,
 because the ``ctl_clk`` divider and its copy take a known phase only while
@@ -404,10 +421,10 @@ core alone    All atomics and readbacks in flight are discarded, the event
               from the cycle in which the reset takes effect until the clear
               has finished. ``s_axil_awready``, ``s_axil_wready`` and
               ``s_axil_arready`` are low from the cycle in which the reset
-              takes effect until it is released. ``rb_valid`` is low. A
-              command written before the reset and not yet carried out is
-              dropped. AGE_LIMIT and any AXI response already pending are
-              kept. ``ctl_phase`` continues.
+              takes effect until it is released. ``rb_valid`` is low from the
+              cycle in which the reset takes effect. A command written before
+              the reset and not yet carried out is dropped. AGE_LIMIT and any
+              AXI response already pending are kept. ``ctl_phase`` continues.
 ctl alone     AGE_LIMIT returns to 16, pending AXI responses and commands are
               dropped, and the AXI ready outputs are low while the reset is in
               effect. The core logic goes

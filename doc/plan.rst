@@ -256,19 +256,21 @@ alike, one for each group of loads (ingress, port ready gating, window,
 dispatcher, each of the four dispatch slices, readback, event counters, each
 outer spine pair and each bank's reset stage), so that no reset net has to
 cross the die in the cycle after it. The flops carry the keep attribute,
-because synthesis otherwise merges them into one. The copies whose loads
-lie at the west end (the event counters, the west spine registers and banks
-0 to 3) load on ``ctl_phase``. Every other copy (ingress, port ready gating,
-window, dispatcher, dispatch slices, readback, the east spine registers and
-banks 4 to 7) loads on a second
-phase register, ``phase_spine``, which takes the divider's next value, so
-that the gate joining the phase and the synchronizer for these copies can
-be placed beside their loads instead of beside the divider. Both phase
-registers are kept. The synchronizer still reaches every copy in one cycle.
+because synthesis otherwise merges them into one. The ingress copy
+(``core_rst``) is a ``ctl_clk`` flop. The copies whose loads lie at the west
+end (the event counters, the west spine registers and banks 0 to 3) load on
+``ctl_phase``. Every other copy (port ready gating, window, dispatcher,
+dispatch slices, readback, the east spine registers and banks 4 to 7) loads
+on a second phase register, ``phase_spine``, which takes the divider's next
+value, so that the gate joining the phase and the synchronizer for these
+copies can be placed beside their loads instead of beside the divider. Both
+phase registers are kept. The synchronizer still reaches every copy in one cycle.
 Every other flop has a synchronous reset because the ASAP7 scan flops have no
-asynchronous reset. The banks get ``core_rst`` through two more flops each.
-Every ready output is gated by the synchronized reset of its logic, so no port
-accepts a transfer while the logic behind it is in reset.
+asynchronous reset. The banks get their copies through two more flops each.
+``in_ready`` and ``rb_req_ready`` are gated by ``core_rst`` and the port ready
+copy, and the AXI ready outputs by ``core_rst`` and the control reset flop, so
+no port accepts a transfer while the logic behind it is in reset, whichever of
+the two flops takes a reset assertion first.
 
 The ``ctl_clk`` divider is reset only while both synchronized resets are in
 effect. During such a joint reset ``ctl_clk`` runs at the ``core_clk`` rate
@@ -299,8 +301,8 @@ core alone    Atomics and readbacks in flight are discarded, the event
 ctl alone     AGE_LIMIT returns to 16, pending AXI responses and commands are
               dropped, and the AXI ready outputs are low while the reset is in
               effect. They rise within four ``ctl_clk`` cycles after it ends.
-              The core logic goes on with AGE_LIMIT = 16. ``ctl_phase``
-              continues.
+              The event counters are kept. The core logic goes on with
+              AGE_LIMIT = 16. ``ctl_phase`` continues.
 both          Both of the above, with ``ctl_clk`` at the ``core_clk`` rate
               while both are in effect.
 ============  ===============================================================
@@ -635,14 +637,12 @@ The unit's port budgets are those of the requirements: ingress input 450 ps,
 readback output 500 ps, AXI4-Lite input and output 1,000 ps against
 ``ctl_clk``.
 
-The cells are mapped to the regular threshold voltage. Low and super-low
-threshold cells are allowed only in timing repair, and the share of SLVT cells
-must stay at or below 32%, about 49,900 of the 155,939 cells of the first
-synthesis. The paths that may need them are the window fold and allocation in
-the top (60,563 cells) and the issue select and adders in each bank (11,922
-cells). Both levels are synthesized flat, so these paths are not counted apart
-from the rest of their level, and the share is measured on the placed unit
-(section 7) instead of being bounded here.
+Both levels are synthesized with the LVT, RVT and SLVT libraries. LVT is the
+primary library, so the flops are mapped to LVT, and the logic is mapped over
+all three. The top's clock tree is built from LVT buffers, and the bank's from
+SLVT buffers and clock gates. The share of SLVT cells must stay at or below
+32%, about 49,900 of the 155,939 cells of the first synthesis, and is
+measured on the placed unit (section 7).
 
 7 Sizes
 =======

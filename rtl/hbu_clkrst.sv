@@ -110,7 +110,7 @@ module hbu_clkrst #(
 
   // Spine phase
   // Only the copies of the west end (the event counters, the west spine
-  // registers and banks 0 to 3) load on ctl_phase. core_rst and every copy
+  // registers and banks 0 to 3) load on ctl_phase. port_rst and every copy
   // from the centre column eastwards load on this second register, so the
   // gate joining the phase and the synchronizer for them can sit beside
   // their loads instead of beside the divider at the west end. It takes the
