@@ -268,9 +268,9 @@ phase registers are kept. The synchronizer still reaches every copy in one cycle
 Every other flop has a synchronous reset because the ASAP7 scan flops have no
 asynchronous reset. The banks get their copies through two more flops each.
 ``in_ready`` and ``rb_req_ready`` are gated by ``core_rst`` and the port ready
-copy, and the AXI ready outputs by ``core_rst`` and the control reset flop, so
-no port accepts a transfer while the logic behind it is in reset, whichever of
-the two flops takes a reset assertion first.
+copy, so they are low whichever of the two takes a reset assertion first. The
+AXI ready outputs are gated by ``core_rst`` and the control reset flop. No port
+therefore accepts a transfer while the logic behind it is in reset.
 
 The ``ctl_clk`` divider is reset only while both synchronized resets are in
 effect. During such a joint reset ``ctl_clk`` runs at the ``core_clk`` rate
