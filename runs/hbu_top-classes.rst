@@ -612,8 +612,8 @@ went to SLVT and 23 left it.
 The final stage and ``signoff run`` on the round's result (run
 sel-13e-signoff, runs/sel-13e-signoff.txt) give the unit's best sign-off
 so far. Routing, DRC and LVS are clean (the router's last marker does not
-stand in the GDS), the sign-off's clock checks and static IR drop pass,
-and the setup misses at TT and FF of sel-1e2 are gone. What fails:
+stand in the GDS), the sign-off's clock checks pass, and the setup misses
+at TT and FF of sel-1e2 are gone. What fails:
 
 ==========================================  ==================  ==================
 Check                                       sel-13e             sel-1e2
@@ -631,7 +631,11 @@ pins over a capacitance limit               0                   1
 
 The levels check fails because the bank's GDS in that build folder was
 not judged by a sign-off run there, and the record check on figures that
-moved since the release. The flat clock check on the sign-off's SS
+moved since the release. The ir check passed at 0.794% against 1.5%, but
+that figure is not a result: without the bank's own sign-off run the eight
+banks carried no power (the record check reads power_mw 17.902 against
+207.55, about 9% of the unit's power), and the drop is computed from that
+power. The same grid with the banks' power read 1.343% in run sel-1e2. The flat clock check on the sign-off's SS
 extraction (tests/clock/run.sh) reads core_clk insertion 613.8 ps, skew
 135.1 ps, ctl_clk 441.0 ps and R0 against MX 35.2 ps, against 568.6,
 80.6, 416.6 and 4.0 ps on sel-13's global route: the global-route estimate
