@@ -101,6 +101,10 @@ $(HANDOFF)/hbu_bank_%.sdc: build/hbu_bank/final.odb flow/hbu_top/views.tcl flow/
 # reads it, then the project's own checks on the final databases.
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_FLAGS=--record writes the runs' main figures to runs/signoff.csv,
+# after a change that moves them.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-bank signoff-top
 signoff:
 	@failed=""; \
@@ -111,7 +115,7 @@ signoff:
 	echo "MAKE SIGNOFF PASS"
 
 signoff-bank: bank-flow
-	signoff run signoff/hbu_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/hbu_bank
+	signoff run signoff/hbu_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hbu_bank
 
 signoff-top: bank-flow top-final handoff build/hbu_top/feed_points.toml
-	signoff run signoff/hbu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/hbu_top
+	signoff run signoff/hbu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/hbu_top
