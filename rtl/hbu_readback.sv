@@ -8,6 +8,7 @@ module hbu_readback #(
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     rst_next,
+  input  logic                     rst_asserted,
   input  logic                     scan_en,
   input  logic                     rb_accept,
   output logic                     rb_busy,
@@ -102,13 +103,18 @@ module hbu_readback #(
   // Output clear
   // rb_valid and rb_data clear on the reset copy's next value as well, so
   // that they are low from the edge at which the reset takes effect, with no
-  // gate between their registers and the pins.
+  // gate between their registers and the pins. These registers sample the
+  // asserting reset themselves, so they may catch it one load before the
+  // copy does. While the reset is asserted, rb_valid is therefore never
+  // raised and rb_data is held at zero when rb_valid is low.
   logic out_clear;
+  logic out_block;
 
   assign out_clear = rst | rst_next;
+  assign out_block = rst_asserted & ~rb_valid;
 
   always_ff @(posedge clk) begin
-    if (out_clear) begin
+    if (out_clear || out_block) begin
       rb_valid <= 1'b0;
     end else begin
       rb_valid <= filled_next[beat_next];
@@ -170,7 +176,7 @@ module hbu_readback #(
                     | ({256{after_arriving}} & beat_data);
 
   always_ff @(posedge clk) begin
-    if (out_clear) begin
+    if (out_clear || out_block) begin
       rb_data <= '0;
     end else if (take) begin
       rb_data <= after_data;

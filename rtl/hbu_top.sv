@@ -62,6 +62,7 @@ module hbu_top (
   logic [3:0]           slice_rst;
   logic                 readback_rst;
   logic                 readback_rst_next;
+  logic                 core_rst_asserted;
   logic                 events_rst;
   logic [1:0]           outer_rst;
   logic                 ctl_rst;
@@ -82,6 +83,7 @@ module hbu_top (
     .slice_rst    (slice_rst),
     .readback_rst (readback_rst),
     .readback_rst_next (readback_rst_next),
+    .core_rst_asserted (core_rst_asserted),
     .events_rst   (events_rst),
     .outer_rst    (outer_rst),
     .ctl_rst      (ctl_rst),
@@ -314,6 +316,7 @@ module hbu_top (
     .clk            (core_clk),
     .rst            (readback_rst),
     .rst_next       (readback_rst_next),
+    .rst_asserted   (core_rst_asserted),
     .scan_en        (scan_en),
     .rb_accept      (rb_accept),
     .rb_busy        (rb_busy),
