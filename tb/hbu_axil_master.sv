@@ -272,6 +272,50 @@ module hbu_axil_master (
   endtask
 
   // --------------------------------------------------------------------------
+  // Write and read left pending
+  // --------------------------------------------------------------------------
+  // bready and rready stay low, so both responses are still pending when the
+  // task returns. taken is 0 when abort or patience ended it first.
+  task automatic open_pair(input bit [11:0] write_address, input bit [31:0] data, input bit [11:0] read_address,
+                           output bit taken);
+    bit [4:0] handshakes;
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    int waited;
+    address_taken = 0;
+    data_taken    = 0;
+    read_taken    = 0;
+    taken         = 0;
+    waited        = 0;
+    align();
+    awaddr = write_address;
+    wdata  = data;
+    wstrb  = 4'hF;
+    araddr = read_address;
+    bready = 0;
+    rready = 0;
+    forever begin
+      if (abort) break;
+      awvalid = !address_taken;
+      wvalid  = !data_taken;
+      arvalid = !read_taken;
+      ctl_edge(handshakes);
+      if (handshakes[0]) address_taken = 1;
+      if (handshakes[1]) data_taken = 1;
+      if (handshakes[3]) read_taken = 1;
+      if (address_taken && data_taken && read_taken) begin
+        taken = 1;
+        break;
+      end
+      if (++waited > patience) break;
+    end
+    awvalid = 0;
+    wvalid  = 0;
+    arvalid = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Read
   // --------------------------------------------------------------------------
   task automatic read(input bit [11:0] address, input int address_delay,

@@ -6,10 +6,12 @@
 // so they belong to the RTL-only bench that lists this file. A register is
 // sampled before an edge and judged at the next one.
 
-// Edges at which the phase race below lets the two phase registers and the
-// reset copies part
+// Edges at which the races below let the two phase registers and the reset
+// copies part, and the copies held over an edge, numbered as in the copy
+// check
 package hbu_race_pkg;
-  bit window = 1'b0;
+  bit        window = 1'b0;
+  bit [18:0] held   = '0;
 endpackage
 
 // ============================================================================
@@ -302,7 +304,7 @@ module hbu_reset_copy_check #(
 
     // Judged on the load at the previous edge
     for (int c = 0; c < COPIES; c++) begin
-      if (due[c] && copy_rst[c] !== expected[c])
+      if (due[c] && !hbu_race_pkg::held[c] && copy_rst[c] !== expected[c])
         hbu_tb.error($sformatf("reset_copy_load: copy %0d holds %b, %b expected from %s",
                                c, copy_rst[c], expected[c], SPINE[c] ? "phase_spine" : "ctl_phase"));
       if (loaded && !hbu_race_pkg::window && copy_rst[c] !== core_rst)
@@ -342,10 +344,10 @@ endmodule
 // Top: transfers against the ingress reset
 // ============================================================================
 
-// The ingress registers take core_rst and the ready outputs are gated by
-// port_rst. A beat or readback request taken at an edge that ends a cycle
-// with core_rst high enters logic that is reset at that edge and is lost,
-// so none may be taken there while the reset lasts (interface
+// The ingress registers take core_rst, and the ready outputs are gated by
+// port_rst and core_rst. A beat or readback request taken at an edge that
+// ends a cycle with core_rst high enters logic that is reset at that edge
+// and is lost, so none may be taken there while the reset lasts (interface
 // specification, section 4.4).
 module hbu_port_reset_check (
   input logic       clk,
@@ -374,10 +376,10 @@ endmodule
 // ctl_phase and missed by phase_spine. In +test=reset_race the reset falls
 // in a cycle with ctl_phase low while the control reset holds, and at the
 // next edge both phase registers rise. phase_spine is then forced low from
-// the middle of that cycle until just after the following edge, so the
-// copies on ctl_phase load at that edge and those on phase_spine one edge
-// later. The copy checks above allow for the parted copies while the window
-// is open.
+// the middle of that cycle until just after the following edge, so core_rst,
+// a ctl_clk register, and the copies on ctl_phase load at that edge, and
+// port_rst and the other copies on phase_spine one edge later. The copy
+// checks above allow for the parted copies while the window is open.
 module hbu_phase_race (
   input logic clk,
   input logic core_sync_n,
@@ -440,6 +442,172 @@ module hbu_phase_race (
     if (enabled && injected == 0) begin
       hbu_tb.error("phase_race: no core reset asserted under the control reset in a cycle with ctl_phase low");
       $display("BENCH FAIL after %0d errors in test reset_race", hbu_tb.errors);
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Top: ready outputs against the ingress reset
+// ============================================================================
+
+// core_rst resets the ingress, which takes the beats and readback requests
+// and carries out the commands written to CONTROL. No ready output may be
+// high in a cycle with core_rst high, whichever register gates it, or a
+// transfer or CONTROL write is answered and then lost (interface
+// specification, sections 4.4 and 6.1).
+module hbu_ready_reset_check (
+  input logic        clk,
+  input logic        rst,
+  input logic        ctl_phase,
+  input logic        in_ready,
+  input logic        rb_req_ready,
+  input logic        awvalid,
+  input logic        awready,
+  input logic [11:0] awaddr,
+  input logic        wvalid,
+  input logic        wready,
+  input logic [31:0] wdata,
+  input logic        arready
+);
+
+  always @(posedge clk) begin
+    if (rst === 1'b1 && (in_ready === 1'b1 || rb_req_ready === 1'b1))
+      hbu_tb.error($sformatf("ready_reset: in_ready %b, rb_req_ready %b in a cycle with core_rst high",
+                             in_ready, rb_req_ready));
+    if (rst === 1'b1 && (awready === 1'b1 || wready === 1'b1 || arready === 1'b1))
+      hbu_tb.error($sformatf("ready_reset: AXI ready (aw %b w %b ar %b) in a cycle with core_rst high",
+                             awready, wready, arready));
+    if (rst === 1'b1 && ctl_phase === 1'b1 && awvalid === 1'b1 && awready === 1'b1)
+      hbu_tb.error($sformatf("ready_reset: write address %h taken at a ctl_clk edge that ends a cycle with core_rst high",
+                             awaddr));
+    if (rst === 1'b1 && ctl_phase === 1'b1 && wvalid === 1'b1 && wready === 1'b1)
+      hbu_tb.error($sformatf("ready_reset: write data %h taken at a ctl_clk edge that ends a cycle with core_rst high",
+                             wdata));
+  end
+
+endmodule
+
+// ============================================================================
+// Top: core reset registers parted by one load
+// ============================================================================
+
+// Every register of the core reset samples the synchronizer output, which
+// asserts at once, so an assertion close to a ctl_clk edge can be caught by
+// some of them at that edge and by the rest at the next load. In
+// +test=ready_race, and in the rounds that +test=reset_race adds, the core
+// reset alone falls in a cycle with ctl_phase high, and one side is held
+// over the next edge, in turn: core_rst first, core_rst last, port_rst last
+// and port_rst first. The held registers are forced to their old value until
+// just after the following load and then take the reset as a late
+// resolution would.
+module hbu_ready_race (
+  input logic clk,
+  input logic core_sync_n,
+  input logic ctl_sync_n,
+  input logic ctl_phase,
+  input logic core_rst,
+  input logic port_rst
+);
+
+  localparam int PATTERNS = 4;
+
+  bit              enabled  = 1'b0;
+  int              injected = 0;
+  int              pattern;
+  longint unsigned held_edge;
+  bit              core_held;
+  bit [18:0]       held;
+  bit              holding  = 1'b0;
+  bit              sampled;
+  bit              taken;
+  string           names [PATTERNS] = '{"core_rst first", "core_rst last", "port_rst last", "port_rst first"};
+
+  // Copies 1 to 10 and the bank copies 11 to 18
+  for (genvar c = 0; c < 10; c++) begin : g_copy_hold
+    always @(holding) begin
+      if (held[c + 1] && holding) begin
+        force hbu_clkrst.g_copy[c].rst = 1'b0;
+      end else if (held[c + 1]) begin
+        force hbu_clkrst.g_copy[c].rst = taken;
+        release hbu_clkrst.g_copy[c].rst;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_hold
+    always @(holding) begin
+      if (held[b + 11] && holding) begin
+        force hbu_clkrst.g_bank_reset[b].core_rst_copy = 1'b0;
+      end else if (held[b + 11]) begin
+        force hbu_clkrst.g_bank_reset[b].core_rst_copy = taken;
+        release hbu_clkrst.g_bank_reset[b].core_rst_copy;
+      end
+    end
+  end
+
+  initial begin
+    enabled = $test$plusargs("test=ready_race") || $test$plusargs("test=reset_race");
+    if (enabled) begin
+      @(posedge core_sync_n);
+      forever begin
+        @(negedge core_sync_n);
+        if (ctl_sync_n !== 1'b1 || ctl_phase !== 1'b1 || core_rst !== 1'b0 || port_rst !== 1'b0) continue;
+
+        // Held side
+        pattern = injected % PATTERNS;
+        case (pattern)
+          0:       {core_held, held} = {1'b0, {19{1'b1}}};
+          1:       {core_held, held} = {1'b1, 19'd0};
+          2:       {core_held, held} = {1'b0, 19'd1};
+          default: {core_held, held} = {1'b1, ~19'd1};
+        endcase
+        hbu_race_pkg::window = 1'b1;
+        hbu_race_pkg::held   = held;
+        if (core_held) force hbu_clkrst.core_rst = 1'b0;
+        if (held[0]) force hbu_clkrst.port_rst = 1'b0;
+        holding = 1'b1;
+
+        // The free side loads at this edge
+        @(posedge clk);
+        held_edge = hbu_tb.edge_count;
+        repeat (2) begin
+          @(negedge clk);
+          if (core_rst !== !core_held || port_rst !== !held[0])
+            hbu_tb.error($sformatf("ready_race: core_rst %b, port_rst %b after edge %0d, %b %b expected",
+                                   core_rst, port_rst, hbu_tb.edge_count, !core_held, !held[0]));
+        end
+
+        // The held side loads one load later. A force from a variable follows
+        // it in Verilator, so taken changes only as the forces are released.
+        sampled = ~core_sync_n;
+        @(posedge clk);
+        @(posedge hbu_tb.strobe);
+        taken = sampled;
+        if (core_held) begin
+          force hbu_clkrst.core_rst = taken;
+          release hbu_clkrst.core_rst;
+        end
+        if (held[0]) begin
+          force hbu_clkrst.port_rst = taken;
+          release hbu_clkrst.port_rst;
+        end
+        holding = 1'b0;
+        @(negedge clk);
+        if (core_rst !== 1'b1 || port_rst !== 1'b1)
+          hbu_tb.error($sformatf("ready_race: core_rst %b, port_rst %b after edge %0d", core_rst, port_rst, held_edge + 2));
+        hbu_race_pkg::window = 1'b0;
+        hbu_race_pkg::held   = '0;
+        injected++;
+        $display("CHECK ready race: %s, held over edge %0d", names[pattern], held_edge);
+      end
+    end
+  end
+
+  final begin
+    if (enabled && injected < PATTERNS) begin
+      hbu_tb.error($sformatf("ready_race: %0d of %0d patterns applied", injected, PATTERNS));
+      $display("BENCH FAIL after %0d errors in test ready_race", hbu_tb.errors);
     end
   end
 
@@ -667,6 +835,30 @@ bind hbu_clkrst hbu_phase_race u_phase_race (
   .ctl_sync_n  (ctl_sync_n),
   .ctl_phase   (ctl_phase),
   .phase_spine (phase_spine),
+  .core_rst    (core_rst),
+  .port_rst    (port_rst)
+);
+
+bind hbu_top hbu_ready_reset_check u_ready_reset_check (
+  .clk          (core_clk),
+  .rst          (core_rst),
+  .ctl_phase    (ctl_phase),
+  .in_ready     (in_ready),
+  .rb_req_ready (rb_req_ready),
+  .awvalid      (s_axil_awvalid),
+  .awready      (s_axil_awready),
+  .awaddr       (s_axil_awaddr),
+  .wvalid       (s_axil_wvalid),
+  .wready       (s_axil_wready),
+  .wdata        (s_axil_wdata),
+  .arready      (s_axil_arready)
+);
+
+bind hbu_clkrst hbu_ready_race u_ready_race (
+  .clk         (core_clk),
+  .core_sync_n (core_sync_n),
+  .ctl_sync_n  (ctl_sync_n),
+  .ctl_phase   (ctl_phase),
   .core_rst    (core_rst),
   .port_rst    (port_rst)
 );

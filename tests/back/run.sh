@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/back_rtl/tests
+build=${BUILD_DIR:-build/back_rtl/tests}
 status=0
 
 run_bench() {

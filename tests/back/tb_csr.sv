@@ -122,6 +122,9 @@ module tb_csr;
     if ((awready || wready || arready) && (rst || core_rst)) begin
       fail("ready high in reset");
     end
+    if ((bvalid || rvalid) && rst) begin
+      fail($sformatf("response valid (b %b r %b) with the control reset high", bvalid, rvalid));
+    end
 
     // Write response and commands
     if (cycle == write_edge + 1) begin
@@ -504,6 +507,34 @@ module tb_csr;
     @(negedge clk);
     bready = 1'b0;
     expect_read(12'h00C, 32'd6, OKAY);
+
+    // Pending responses drop in the cycle the control reset asserts
+    $display("phase control reset with responses pending");
+    @(negedge clk);
+    awvalid = 1'b1;
+    wvalid  = 1'b1;
+    awaddr  = 12'h00C;
+    wdata   = 32'd9;
+    wstrb   = 4'hF;
+    arvalid = 1'b1;
+    araddr  = 12'h000;
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    arvalid = 1'b0;
+    while (!(bvalid && rvalid)) @(negedge clk);
+    repeat (2) @(negedge clk);
+    if (!(bvalid && rvalid)) fail("responses dropped before the control reset");
+    rst = 1'b1;
+    #0.1;
+    if (bvalid || rvalid) fail("response valid in the cycle the control reset asserts");
+    write_edge = -100;
+    read_edge  = -100;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+    repeat (2) @(negedge clk);
+    if (bvalid || rvalid) fail("response kept through the control reset");
+    expect_read(12'h00C, 32'd16, OKAY);
 
     // Control reset alone drops responses and restores the age limit
     $display("phase control reset");

@@ -12,7 +12,15 @@ module tb_readback;
 
   always #0.5 clk = ~clk;
 
-  logic                     rst;
+  // Reset register and its next value, as hbu_clkrst drives them: the
+  // register takes the request at every second edge, and rst_asserted is the
+  // request itself, high from the assertion until the synchronizer releases
+  logic                     reset_request = 1'b1;
+  logic                     phase         = 1'b0;
+  logic                     rst           = 1'b1;
+  logic                     rst_next;
+  logic                     rst_asserted;
+  logic                     copy_misses_load = 1'b0;
   logic                     rb_accept;
   logic                     rb_busy;
   logic [NUM_BANKS-1:0]     rdb_valid;
@@ -23,9 +31,24 @@ module tb_readback;
   logic                     rb_ready;
   logic                     evt_read;
 
+  // An assertion close to a load edge may reach the output registers through
+  // rst_next and miss the copy, which then takes it one load later.
+  always @(posedge clk) begin
+    phase <= ~phase;
+    if (phase) begin
+      if (copy_misses_load) copy_misses_load <= 1'b0;
+      else rst <= reset_request;
+    end
+  end
+
+  assign rst_next     = phase ? reset_request : rst;
+  assign rst_asserted = reset_request;
+
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) dut (
     .clk       (clk),
     .rst       (rst),
+    .rst_next  (rst_next),
+    .rst_asserted (rst_asserted),
     .scan_en   (1'b0),
     .rb_accept (rb_accept),
     .rb_busy   (rb_busy),
@@ -62,11 +85,18 @@ module tb_readback;
   logic [255:0] held_data;
   logic [1:0]   held_beat;
   int           ready_chance = 100;
+  bit           out_cleared  = 1'b0;
+  bit           rise_blocked = 1'b0;
 
   always @(posedge clk) begin
     logic busy_now;
     cycle <= cycle + 1;
-    if (!rst) begin
+
+    // No rise while the reset is asserted
+    if (rise_blocked && rb_valid) fail("rb_valid rose while the reset was asserted");
+    rise_blocked = rst_asserted & ~rb_valid;
+
+    if (!rst && !out_cleared) begin
       // Busy falls in the cycle in which the last beat is taken
       busy_now = busy_expect & ~(rb_valid & rb_ready & (next_beat == 3));
       if (rb_busy !== busy_now) fail($sformatf("rb_busy %b, expected %b", rb_busy, busy_now));
@@ -96,11 +126,18 @@ module tb_readback;
       end
       if (rb_accept) busy_expect = 1'b1;
     end else begin
+      // Cleared from the edge at which the output registers take the reset,
+      // whether or not the copy took it at the same edge
+      if (cycle > 0 && (rb_valid || rb_data !== '0)) begin
+        fail($sformatf("rb_valid %b, rb_data %h after the reset reached the output registers, copy %b",
+                       rb_valid, rb_data, rst));
+      end
       next_beat   = 0;
       busy_expect = 1'b0;
       held_valid  = 1'b0;
       last_taken  = 1'b0;
     end
+    out_cleared = rst_asserted & (out_cleared | rst_next);
   end
 
   // Master ready
@@ -134,12 +171,12 @@ module tb_readback;
 
   initial begin
     int done_before;
-    rst       = 1'b1;
     rb_accept = 1'b0;
     rdb_valid = '0;
     rdb_data  = '0;
     repeat (3) @(negedge clk);
-    rst = 1'b0;
+    reset_request = 1'b0;
+    while (rst) @(negedge clk);
 
     $display("phase readbacks, master always ready");
     ready_chance = 100;
@@ -159,35 +196,41 @@ module tb_readback;
       end
     join
 
+    // Beat 0 waits with rb_ready low, and the reset request rises once in
+    // each phase. In the third round it rises before a load edge that the
+    // copy misses, so for one load the output registers hold the reset and
+    // the copy does not.
     $display("phase reset during a readback");
-    ready_chance = 0;
-    fork
-      begin
-        @(negedge clk);
-        rb_accept = 1'b1;
-        @(negedge clk);
-        rb_accept = 1'b0;
-        repeat (4) @(negedge clk);
-        expected[0] = '1;
-        expected[1] = '1;
-        rdb_valid[2] = 1'b1;
-        rdb_data[511:256] = '1;
-        repeat (2) @(negedge clk);
-        rst = 1'b1;
-        rdb_valid = '0;
-        rdb_data  = '0;
-        repeat (3) @(negedge clk);
-        rst = 1'b0;
-      end
-    join
-    @(posedge clk);
-    #0.1;
-    if (rb_busy || rb_valid || rb_data !== '0) fail("state after reset");
-    ready_chance = 100;
-    readback(1, 5);
+    for (int round = 0; round < 3; round++) begin
+      ready_chance = 0;
+      @(negedge clk);
+      rb_accept = 1'b1;
+      @(negedge clk);
+      rb_accept = 1'b0;
+      repeat (4) @(negedge clk);
+      expected[0] = '1;
+      expected[1] = '1;
+      rdb_valid[2] = 1'b1;
+      rdb_data[511:256] = '1;
+      repeat (2) @(negedge clk);
+      rdb_valid = '0;
+      rdb_data  = '0;
+      while (phase !== (round > 0)) @(negedge clk);
+      if (!rb_valid) fail("beat 0 not waiting when the reset request rises");
+      reset_request    = 1'b1;
+      copy_misses_load = (round == 2);
+      repeat (3) @(negedge clk);
+      reset_request = 1'b0;
+      while (rst) @(negedge clk);
+      @(posedge clk);
+      #0.1;
+      if (rb_busy || rb_valid || rb_data !== '0) fail("state after reset");
+      ready_chance = 100;
+      readback(1, 5);
+    end
 
-    if (reads_done != 218 || read_events != 218) begin
-      fail($sformatf("%0d readbacks, %0d events, expected 218", reads_done, read_events));
+    if (reads_done != 220 || read_events != 220) begin
+      fail($sformatf("%0d readbacks, %0d events, expected 220", reads_done, read_events));
     end
     if (errors == 0) begin
       $display("PASS tb_readback");

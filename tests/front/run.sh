@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/front_rtl/sim
+build=${BUILD_DIR:-build/front_rtl/sim}
 rtl=${FRONT_RTL:-rtl}
 seeds=${SEEDS:-"1 2 3"}
 
