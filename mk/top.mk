@@ -93,8 +93,7 @@ build/hbu_top/route.odb: build/hbu_top/grt_repair.odb
 # -5.7 ps with 764 hold buffers, in 6 minutes of repairs and 27 s of
 # incremental global route (run eco-9); on the earlier capped routes, with
 # thousands of hold buffers to place, its legalization or its incremental
-# global route did not end in bounded time (runs/hbu_top-eco.rst). The
-# final stage is built from its database.
+# global route did not end in bounded time (runs/hbu_top-eco.rst).
 .PHONY: top-route-eco
 top-route-eco: build/hbu_top/route_eco.odb
 build/hbu_top/route_eco.odb: NUM_CORES := $(TOP_ROUTE_CORES)
@@ -120,8 +119,12 @@ build/hbu_top/route_eco.odb: build/hbu_top/route.odb build/hbu_top/route_eco.sta
 build/hbu_top/final.stamp: FORCE
 	@$(call stamp,flow/hbu_top/final.tcl)
 
-build/hbu_top/final.odb: build/hbu_top/route_eco.odb build/hbu_top/final.stamp
-	cp build/hbu_top/route_eco.odb $(top_results)/5_route.odb
+# The final stage is built from the route. The repair stage above is left
+# out of the chain: on the route of run sel-13r its round lost 32 ps of
+# setup at SS for 9 ps of hold at FF, and its reroute takes as long as the
+# route itself.
+build/hbu_top/final.odb: build/hbu_top/route.odb build/hbu_top/final.stamp
+	cp build/hbu_top/route.odb $(top_results)/5_route.odb
 	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
 	$(top_orfs) PRE_FINAL_REPORT_TCL=flow/hbu_top/final.tcl do-finish do-gds
 	cp $(top_results)/6_final.odb $@
