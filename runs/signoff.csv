@@ -1,7 +1,9 @@
 name,figure,value
-hbu_bank,bench_bin_write_latency_cycles,11
+hbu_bank,bench_bin_write_latency_cycles,12
 hbu_bank,bench_image_atomics_per_kcycle,4000
-hbu_bank,bench_uniform_atomics_per_kcycle,2021
+hbu_bank,bench_uniform_any_increment_atomics_per_kcycle,1998
+hbu_bank,bench_uniform_atomics_per_kcycle,1998
+hbu_bank,bench_uniform_unit_increment_atomics_per_kcycle,2017
 hbu_bank,cell_area_um2,2074.91
 hbu_bank,core_area_um2,15387.7
 hbu_bank,die_area_um2,15490.3
@@ -9,7 +11,7 @@ hbu_bank,excepted_endpoints,0
 hbu_bank,exceptions,1
 hbu_bank,hold_slack_ns,0.007724
 hbu_bank,period_ns,1
-hbu_bank,power_mw,24.2374
+hbu_bank,power_mw,24.23
 hbu_bank,setup_slack_ns,0.014472
 hbu_bank,synth_cells,11964
 hbu_bank,timed_endpoints,14967

@@ -1,0 +1,108 @@
+.. ============================================================================
+.. hbu_top-reset-ports.rst  Port outputs during reset and their layout
+.. ============================================================================
+
+================================================
+hbu_top: port outputs during reset (run rst-1)
+================================================
+
+1 Faults and fixes
+==================
+
+Three port outputs stayed active for one edge after the logic behind them
+had entered reset (interface specification, section 6.1), and the uniform
+throughput figure was measured with increments of 1 only. The RTL fixes are
+commits 0a94f15 and 2e97447, the tests commit 8f1b2cd.
+
+==================================  ============================================  ============================================
+Fault                               Cause                                         Fix
+==================================  ============================================  ============================================
+``rb_valid`` high for one cycle     cleared synchronously on ``readback_rst``,    output registers also clear on the copy's
+after the core reset took effect    which loads at that edge                      next value (``readback_rst_next``)
+``s_axil_bvalid`` and ``rvalid``    cleared synchronously on ``ctl_rst``          gated by ``ctl_rst``, as the readies are
+one ``ctl_clk`` edge late
+readies gated by one of several     ``core_rst``, ``port_rst`` and                ``in_ready`` and ``rb_req_ready`` gated by
+samplers of the reset assertion     ``core_rst_ctl`` each sample the              ``port_rst | core_rst``; ``core_rst`` is a
+                                    asynchronous assertion                        ``ctl_clk`` register that also gates the
+                                                                                  AXI readies (``core_rst_ctl`` removed)
+==================================  ============================================  ============================================
+
+The first fix made ``rb_valid`` a second sampler of the assertion. With the
+readback copy held over one load edge in the ready race case, the output
+registers cleared one load early and then reloaded the waiting beat in the
+next cycle::
+
+    ERROR edge 1738: rb_valid high again with beat 0 after the core reset dropped the waiting beat
+
+Commit 2e97447 keeps ``rb_valid`` from rising, and ``rb_data`` at zero
+while ``rb_valid`` is low, for as long as the core synchronizer holds the
+reset. What remains open by reasoning: when the readback copy catches the
+assertion at a load edge and the output registers do not, ``rb_valid``
+falls one cycle after the copy, as before the fix. No gate was added on
+the readback output path, which misses its budget at SS.
+
+The tests, each seen failing on the RTL before its fix:
+
+=================================  ==================================================  =========================
+Test                               Failure on the old RTL                              At 2e97447
+=================================  ==================================================  =========================
+reset_outputs (+test=resets)       rb_valid at edge 116 after the reset took effect    pass
+                                   at 115; bvalid, rvalid one ctl_clk edge late
+ready_race (+test=reset_race,      beat, readback request and a CONTROL write taken    pass
+bench with the bound checks)       with core_rst high (6d08afa); beat offered again
+                                   (0a94f15)
+tb_readback, copy misses a load    rb_valid rose while the reset was asserted          pass
+tb_csr, control reset              response valid in the cycle the reset asserts       pass
+ready rise after reset (monitor)   caught the one mutant that survived before          pass
+=================================  ==================================================  =========================
+
+The function run at 8f1b2cd passed lock, design, bench, coverage (99.6%
+of lines, 98.8% of branches) and mutants (30 of 30, control 20 of 20).
+
+2 Uniform throughput with increments from 0 to 255
+==================================================
+
+The uniform workload now runs twice, 20,000 cycles each after a 500-cycle
+warm-up, with increment 1 and with increments drawn from 0 to 255, and the
+lower figure is reported. Seed 1 reads 2,017 and 1,998 atomics per 1,000
+cycles. Over seeds 1 to 6 and 40,000 cycles the drawn increments read 1,996
+to 1,998. The goal is 2,000, so the target is missed. Each atomic on
+uniform bins needs its own UPDATE, and the two dispatch lanes give at most
+two a cycle less the bank and credit conflicts. With increment 1 the
+window's joins across beats make up that loss. With drawn increments the
+window's bound (the OR of each beat's same-bin sums, summed over its
+beats) is near 255 after one beat, so almost every later beat of the line
+makes the entry leave. No RTL change was made for it.
+
+3 Layout
+========
+
+Run rst-1 is ``make`` in an empty build folder at 2e97447 (RTL and flow)
+through the global-route repairs, continued by the chain of 7b113e8, in
+which the final stage is built from the detailed route. The bank was
+built first (make bank-flow, 8 threads) and signed off at 8f1b2cd with
+``--record`` (run bank-signoff-16): SIGNOFF PASS, 28 checks, setup +14.5
+ps at SS, hold +7.7 ps at FF, the figures of release 1.0.
+
+The top's global route, with the fitted wire values and the slew target of
+commit b842e7b, leaves 202 gcell edges over capacity (M4 73, M6 68, M2
+58), against 470 for sel-13 and 564 for sel-17. The repairs on the global
+route (4 threads, 85 minutes) read::
+
+    [INFO FLW-0991] routed   slow setup -618.3 ps, TNS -366743.3 ps, hold   -6.7 ps
+    [INFO FLW-0991] routed   fast setup -170.7 ps, TNS   -1889.0 ps, hold  -42.1 ps
+    [INFO FLW-0992] routed   4467 slew and 9 capacitance violations
+    [INFO FLW-0991] hold     slow setup -127.4 ps, TNS    -935.7 ps, hold   -2.0 ps
+    [INFO FLW-0991] hold     fast setup  107.1 ps, TNS       0.0 ps, hold  -42.2 ps
+    [INFO FLW-0992] hold     23 slew and 0 capacitance violations
+
+A second build from the same floorplan with the kit's wire values and no
+slew target was started beside it and stopped at its clock tree stage,
+because its work area lacked the bank's fast view. It gave no figure.
+
+«ROUTE»
+
+4 Not run
+=========
+
+«NOTRUN»
