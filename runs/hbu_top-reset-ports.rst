@@ -100,9 +100,12 @@ A second build from the same floorplan with the kit's wire values and no
 slew target was started beside it and stopped at its clock tree stage,
 because its work area lacked the bank's fast view. It gave no figure.
 
-«ROUTE»
+The detailed route (12 threads) started from the repaired global route
+and had not ended when this record was written.
 
 4 Not run
 =========
 
-«NOTRUN»
+The unit's detailed route, final stage, ``signoff run`` and own checks of
+run rst-1 have no result yet. The second build of section 3 gave none.
+Gate-level runs of the new tests were not run outside the sign-off.
