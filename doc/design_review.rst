@@ -1614,10 +1614,13 @@ banks 4 to 7 was not checked.
      - None needed.
      - Synthesis count.
 
-The first finding is closed for ``core_rst`` and ``port_rst``, which now load
-on the same register. A one-cycle split between other copies that resolve an
-asynchronous assertion differently remains possible, as it was before the
-change. The second finding is corrected in section 2.2 of the plan. The
+The first finding was closed at first by loading ``core_rst`` and
+``port_rst`` on the same register. Since commit 0a94f15 both ready outputs
+are gated by ``port_rst | core_rst``, as proposed, and ``core_rst`` is a
+``ctl_clk`` register that also gates the AXI readies, so a split between
+those registers leaves every ready low. A one-cycle split between other
+copies that resolve an asynchronous assertion differently remains
+possible. The second finding is corrected in section 2.2 of the plan. The
 reviewer's proofs and simulations used models of the wrappers and are not part
 of the repository's tests.
 
