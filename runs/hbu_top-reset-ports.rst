@@ -100,8 +100,15 @@ A second build from the same floorplan with the kit's wire values and no
 slew target was started beside it and stopped at its clock tree stage,
 because its work area lacked the bank's fast view. It gave no figure.
 
-The detailed route (12 threads) started from the repaired global route
-and had not ended when this record was written.
+The detailed route (12 threads, uncapped) started from the repaired
+global route at 23:30. Its violation counts after passes 0 to 11 were
+97,977, 34,558, 32,279, 10,055, 6,261, 4,586, 3,879, 3,291, 2,842,
+2,452, 1,874 and 1,422, falling 15 to 25% a pass in passes of 8 to 23
+minutes (sel-17r, the same flow on the earlier netlist: 105,288, 39,179,
+36,431, 10,259, 5,256 ... 166 after pass 16). At that rate it needs about
+ten more passes, so the final stage and the unit's sign-off could not
+follow within the session, and the route had not ended when this record
+was written.
 
 4 Not run
 =========

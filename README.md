@@ -25,9 +25,10 @@ this commit:
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
   (run bank-signoff-16 at commit 8f1b2cd, with the unit's testbench of that
   commit).
-- The unit hbu_top is **not signed off**. Its detailed route is running;
-  the final stage, the unit's `signoff run` and the project's own checks
-  follow it, so no extracted or signed-off figure of the unit exists yet.
+- The unit hbu_top is **not signed off**. Its detailed route had reached
+  1,422 violations after 12 passes and was still running; the final stage,
+  the unit's `signoff run` and the project's own checks follow it, so no
+  extracted or signed-off figure of the unit exists yet.
   On its global route after the repairs (estimates) setup misses by 127.4
   ps at SS and hold by 42.2 ps at FF, with 202 gcell edges over capacity.
 - The function checks of the unit pass on RTL at commit 8f1b2cd: bench,
@@ -146,7 +147,7 @@ packages when missing).
 Every open item also stands in signoff/pending, with its figure.
 
 - Unit layout, timing and sign-off: run rst-1 is in detailed routing at
-  this commit. Its final stage, `signoff run` of the unit (with the bank's
+  this commit (1,422 violations after 12 passes). Its final stage, `signoff run` of the unit (with the bank's
   run in place, so that the unit's static IR drop counts every bank's
   power) and the project's own checks are still to run.
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
