@@ -160,7 +160,10 @@ bank_views  := build/hbu_bank/views
 bank-views: $(foreach corner,SS TT FF,$(bank_views)/hbu_bank_$(corner).lib) \
 	$(bank_views)/hbu_bank.lef $(bank_views)/hbu_bank.spef $(bank_views)/hbu_bank.v
 
-$(bank_views)/hbu_bank_%.lib: build/hbu_bank/final.odb flow/hbu_bank/views.tcl flow/hbu_bank/func.sdc
+build/hbu_bank/views.stamp: FORCE
+	@$(call stamp,flow/hbu_bank/views.tcl flow/hbu_bank/func.sdc)
+
+$(bank_views)/hbu_bank_%.lib: build/hbu_bank/final.odb build/hbu_bank/views.stamp
 	rm -f $@
 	VIEW_CORNER=$* VIEW_DIR=$(bank_views) \
 	$(bank_orfs) RUN_SCRIPT=flow/hbu_bank/views.tcl RUN_LOG_NAME_STEM=views_$* run

@@ -36,8 +36,14 @@ handoff_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each Liberty corner is written in a session of its own, since a session
 # with several corners gives every view the slow corner's clock-to-output.
 # The session also extracts its corner's SPEF, and the SS one writes the LEF.
-$(HANDOFF)/hbu_top_%.lib $(HANDOFF)/hbu_top_%.spef: build/hbu_top/final.odb flow/hbu_top/views.tcl \
-		flow/hbu_top/func.sdc $(bank_views)/hbu_bank_%.lib
+# The scripts and constraints that the views are written with are held by a
+# content stamp, as the stages are.
+build/handoff_views.stamp: FORCE
+	@$(call stamp,flow/hbu_top/views.tcl flow/hbu_top/func.sdc flow/hbu_top/shift.sdc \
+		flow/hbu_bank/func.sdc flow/hbu_bank/shift.sdc)
+
+$(HANDOFF)/hbu_top_%.lib $(HANDOFF)/hbu_top_%.spef: build/hbu_top/final.odb build/handoff_views.stamp \
+		$(bank_views)/hbu_bank_%.lib
 	rm -f $(HANDOFF)/hbu_top_$*.lib $(HANDOFF)/hbu_top_$*.spef
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF) VIEW_LIBS="$(bank_views)/hbu_bank_$*.lib $(fakeram_lib)" \
 	$(call handoff_orfs,hbu_top,views_$*)
@@ -48,7 +54,7 @@ $(HANDOFF)/hbu_top.lef: $(HANDOFF)/hbu_top_SS.lib
 	test -s $@
 
 # The constraints are written at SS, on that corner's parasitics.
-$(HANDOFF)/hbu_top_%.sdc: build/hbu_top/final.odb flow/hbu_top/views.tcl flow/hbu_top/%.sdc \
+$(HANDOFF)/hbu_top_%.sdc: build/hbu_top/final.odb build/handoff_views.stamp \
 		$(HANDOFF)/hbu_top_SS.spef $(bank_views)/hbu_bank_SS.lib
 	rm -f $@
 	VIEW_CORNER=SS VIEW_MODE=$* VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(HANDOFF)/hbu_top_SS.spef \
@@ -86,7 +92,7 @@ $(HANDOFF)/hbu_bank.gds: build/hbu_bank/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/hbu_bank_%.sdc: build/hbu_bank/final.odb flow/hbu_top/views.tcl flow/hbu_bank/%.sdc \
+$(HANDOFF)/hbu_bank_%.sdc: build/hbu_bank/final.odb build/handoff_views.stamp \
 		$(bank_views)/hbu_bank.spef
 	rm -f $@
 	VIEW_CORNER=SS VIEW_MODE=$* VIEW_DIR=$(HANDOFF) VIEW_SPEF=$(bank_views)/hbu_bank.spef \

@@ -153,7 +153,10 @@ $(BANK_VIEWS)/hbu_bank%: $(bank_views)/hbu_bank%
 
 else
 
-$(BANK_VIEWS)/hbu_bank_%.lib: build/hbu_bank/place.odb flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc
+build/top_flow/bank_views.stamp: FORCE
+	@$(call stamp,flow/hbu_top/bank_views.tcl flow/hbu_bank/func.sdc)
+
+$(BANK_VIEWS)/hbu_bank_%.lib: build/hbu_bank/place.odb build/top_flow/bank_views.stamp
 	VIEW_CORNER=$* VIEW_DIR=$(BANK_VIEWS) BANK_DB=build/hbu_bank/place.odb \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 		FLOW_HOME=$(FLOW_HOME) \
@@ -179,5 +182,8 @@ endif
 top-feed-points: build/hbu_top/feed_points.toml
 	cp $< signoff/hbu_top.power.toml
 
-build/hbu_top/feed_points.toml: build/hbu_top/final.odb flow/hbu_top/feed_points.tcl
+build/hbu_top/feed_points.stamp: FORCE
+	@$(call stamp,flow/hbu_top/feed_points.tcl)
+
+build/hbu_top/feed_points.toml: build/hbu_top/final.odb build/hbu_top/feed_points.stamp
 	FEED_DB=$< FEED_OUT=$@ $(OPENROAD) -no_init -exit flow/hbu_top/feed_points.tcl
