@@ -153,7 +153,8 @@ unit is back-pressured.
 The unit accepts four atomics in every cycle when every atomic falls in the
 same aligned histogram of 256 bins (bins ``256n`` to ``256n+255``) with
 increment 1, whatever their order. With bins drawn uniformly over all 16,384
-bins it accepts at least two atomics per cycle on average. Each bank performs
+bins it accepts on average at least two atomics per cycle with increment 1,
+and at least 1.99 with increments drawn from 0 to 255. Each bank performs
 at most one line update in two cycles, and at most one update of a single line
 in three cycles.
 

@@ -18,8 +18,6 @@ module hbu_clkrst #(
   output logic                 dispatch_rst,
   output logic [3:0]           slice_rst,
   output logic                 readback_rst,
-  output logic                 readback_rst_next,
-  output logic                 core_rst_asserted,
   output logic                 events_rst,
   output logic [1:0]           outer_rst,
   output logic                 ctl_rst,
@@ -87,12 +85,6 @@ module hbu_clkrst #(
 
     assign copy_rst[c] = rst;
   end
-
-  // The value the readback copy (spine phase) takes at the next edge. The
-  // readback output registers clear on it, so rb_valid falls at the edge
-  // where the reset takes effect without a gate on the output path.
-  assign readback_rst_next = phase_spine ? ~core_sync_n : readback_rst;
-  assign core_rst_asserted = ~core_sync_n;
 
   assign {outer_rst, events_rst, readback_rst, slice_rst, dispatch_rst, window_rst} = copy_rst;
 

@@ -7,8 +7,6 @@ module hbu_readback #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
-  input  logic                     rst_next,
-  input  logic                     rst_asserted,
   input  logic                     scan_en,
   input  logic                     rb_accept,
   output logic                     rb_busy,
@@ -48,7 +46,9 @@ module hbu_readback #(
   logic       busy_q;
   logic       beats_due;
 
-  assign take      = rb_valid & rb_ready;
+  logic       out_valid_q;
+
+  assign take      = out_valid_q & rb_ready;
   assign last_take = take & (rb_beat == 2'd3);
 
   // Busy drops in the cycle the last beat is taken, so that the registered
@@ -100,26 +100,22 @@ module hbu_readback #(
     end
   end
 
-  // Output clear
-  // rb_valid and rb_data clear on the reset copy's next value as well, so
-  // that they are low from the edge at which the reset takes effect, with no
-  // gate between their registers and the pins. These registers sample the
-  // asserting reset themselves, so they may catch it one load before the
-  // copy does. While the reset is asserted, rb_valid is therefore never
-  // raised and rb_data is held at zero when rb_valid is low.
-  logic out_clear;
-  logic out_block;
-
-  assign out_clear = rst | rst_next;
-  assign out_block = rst_asserted & ~rb_valid;
-
+  // Response registers and port gate
+  // out_valid_q and out_data_q clear at the edge after the readback copy
+  // rises, as the rest of the readback logic does, and neither samples the
+  // asserting reset. The ports are gated by the copy itself, so rb_valid is
+  // low and rb_data zero in every cycle in which the readback logic is in
+  // reset, and one register decides that cycle for the logic and both ports
+  // (interface specification, sections 2.4 and 6.1).
   always_ff @(posedge clk) begin
-    if (out_clear || out_block) begin
-      rb_valid <= 1'b0;
+    if (rst) begin
+      out_valid_q <= 1'b0;
     end else begin
-      rb_valid <= filled_next[beat_next];
+      out_valid_q <= filled_next[beat_next];
     end
   end
+
+  assign rb_valid = out_valid_q & ~rst;
 
   // Beat buffer
   // The slot at the arrival index is clocked in every cycle from the request
@@ -153,8 +149,8 @@ module hbu_readback #(
   end
 
   // Response register
-  // The beat leaves from a register, so the readback output budget holds
-  // no multiplexer. A beat arriving in the cycle it is due bypasses its slot.
+  // The beat leaves from a register through the reset gate above, so the
+  // readback output budget holds no multiplexer. A beat arriving in the cycle it is due bypasses its slot.
   // The next word is formed for both outcomes of the handshake, the beat
   // held and the beat after it, so that rb_ready, which arrives late in its
   // input budget, only picks one of two words.
@@ -175,14 +171,18 @@ module hbu_readback #(
   assign after_data = ({256{filled[beat_after]}} & slot_data[beat_after])
                     | ({256{after_arriving}} & beat_data);
 
+  logic [255:0] out_data_q;
+
   always_ff @(posedge clk) begin
-    if (out_clear || out_block) begin
-      rb_data <= '0;
+    if (rst) begin
+      out_data_q <= '0;
     end else if (take) begin
-      rb_data <= after_data;
+      out_data_q <= after_data;
     end else begin
-      rb_data <= held_data;
+      out_data_q <= held_data;
     end
   end
+
+  assign rb_data = out_data_q & {256{~rst}};
 
 endmodule

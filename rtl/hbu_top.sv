@@ -61,8 +61,6 @@ module hbu_top (
   logic                 dispatch_rst;
   logic [3:0]           slice_rst;
   logic                 readback_rst;
-  logic                 readback_rst_next;
-  logic                 core_rst_asserted;
   logic                 events_rst;
   logic [1:0]           outer_rst;
   logic                 ctl_rst;
@@ -82,8 +80,6 @@ module hbu_top (
     .dispatch_rst (dispatch_rst),
     .slice_rst    (slice_rst),
     .readback_rst (readback_rst),
-    .readback_rst_next (readback_rst_next),
-    .core_rst_asserted (core_rst_asserted),
     .events_rst   (events_rst),
     .outer_rst    (outer_rst),
     .ctl_rst      (ctl_rst),
@@ -315,8 +311,6 @@ module hbu_top (
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) u_readback (
     .clk            (core_clk),
     .rst            (readback_rst),
-    .rst_next       (readback_rst_next),
-    .rst_asserted   (core_rst_asserted),
     .scan_en        (scan_en),
     .rb_accept      (rb_accept),
     .rb_busy        (rb_busy),

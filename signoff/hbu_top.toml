@@ -18,7 +18,8 @@ files    = ["tb/hbu_sram_pkg.sv", "tb/hbu_model_pkg.sv", "tb/hbu_axil_master.sv"
             "tb/hbu_hold_checks.sv"]
 plusargs = ["+test=uniform +seed=1", "+test=readback +seed=1", "+test=commands +seed=1",
             "+test=overflow +seed=1", "+test=backpressure +seed=1", "+test=resets +seed=1",
-            "+test=events +seed=1", "+test=review +seed=1", "+test=reset_race +seed=1"]
+            "+test=events +seed=1", "+test=review +seed=1", "+test=reset_race +seed=1",
+            "+test=readback_race +seed=1"]
 
 # ============================================================================
 # Implementation: files, modes, macros, inserted logic, power

@@ -707,6 +707,148 @@ module hbu_readback_beat_check #(
 endmodule
 
 // ============================================================================
+// Readback: response registers parted from the readback copy
+// ============================================================================
+
+// The readback copy loads on phase_spine and the response registers at
+// every edge, so a core reset assertion close to a ctl_clk edge E can be
+// caught by some of them at E and by the rest one load later. In
+// +test=readback_race beat 0 waits with rb_ready low when the core reset
+// alone falls in a cycle that ends at E, and each round holds another set
+// of the copy, the valid register and the data register over E. A held
+// response register keeps its value over E and loads normally from E + 1.
+// A held copy stays low until just after its next load at E + 2 and then
+// takes the reset. From the cycle of the assertion to the one after E + 4,
+// a beat offered must be beat 0 with its data from before the reset and
+// the copy low, and rb_data must be zero while rb_valid is low (interface
+// specification, sections 2.4 and 6.1). The module is bound in hbu_clkrst
+// for the reason given at the copy check.
+module hbu_readback_race (
+  input logic clk,
+  input logic core_sync_n,
+  input logic ctl_sync_n,
+  input logic ctl_phase,
+  input logic readback_rst
+);
+
+  localparam int PATTERNS      = 8;
+  localparam int READBACK_COPY = 7;
+
+  bit              enabled  = 1'b0;
+  int              injected = 0;
+  int              pattern;
+  bit              copy_held;
+  bit              valid_held;
+  bit              data_held;
+  logic            held_valid;
+  logic [255:0]    held_data;
+  logic [255:0]    waiting_data;
+  longint unsigned held_edge;
+  bit              sampled;
+  bit              taken;
+  string           names [PATTERNS] = '{"nothing held", "copy held", "valid held", "copy and valid held",
+                                        "data held", "copy and data held", "valid and data held",
+                                        "copy, valid and data held"};
+
+  // Ports at one sample point
+  function automatic void check_ports();
+    longint unsigned ending;
+    ending = hbu_tb.edge_count + 1;
+    if (hbu_top.rb_valid === 1'b1) begin
+      if (readback_rst !== 1'b0)
+        hbu_tb.error($sformatf("readback_race, %s: rb_valid high in the cycle ending at edge %0d with the readback copy %b",
+                               names[pattern], ending, readback_rst));
+      if (hbu_top.rb_beat !== 2'd0 || hbu_top.rb_data !== waiting_data)
+        hbu_tb.error($sformatf("readback_race, %s: beat %0d with %h in the cycle ending at edge %0d, beat 0 with %h expected",
+                               names[pattern], hbu_top.rb_beat, hbu_top.rb_data, ending, waiting_data));
+    end else if (hbu_top.rb_valid === 1'b0) begin
+      if (hbu_top.rb_data !== '0)
+        hbu_tb.error($sformatf("readback_race, %s: rb_data %h with rb_valid low in the cycle ending at edge %0d",
+                               names[pattern], hbu_top.rb_data, ending));
+    end else begin
+      hbu_tb.error($sformatf("readback_race, %s: rb_valid %b in the cycle ending at edge %0d",
+                             names[pattern], hbu_top.rb_valid, ending));
+    end
+  endfunction
+
+  initial begin
+    enabled = $test$plusargs("test=readback_race");
+    if (enabled) begin
+      @(posedge core_sync_n);
+      forever begin
+        @(negedge core_sync_n);
+        if (ctl_sync_n !== 1'b1 || ctl_phase !== 1'b1 || readback_rst !== 1'b0) continue;
+        if (hbu_top.rb_valid !== 1'b1 || hbu_top.rb_ready !== 1'b0 || hbu_top.rb_beat !== 2'd0) continue;
+
+        // Held side
+        pattern = injected % PATTERNS;
+        {data_held, valid_held, copy_held} = 3'(pattern);
+        waiting_data = hbu_top.rb_data;
+        held_valid   = hbu_top.u_readback.out_valid_q;
+        held_data    = hbu_top.u_readback.out_data_q;
+        if (copy_held) begin
+          hbu_race_pkg::window = 1'b1;
+          hbu_race_pkg::held   = 19'd1 << READBACK_COPY;
+          force hbu_clkrst.g_copy[6].rst = 1'b0;
+        end
+        if (valid_held) force hbu_top.u_readback.out_valid_q = held_valid;
+        if (data_held) force hbu_top.u_readback.out_data_q = held_data;
+
+        fork
+          begin
+            // The free side loads at this edge
+            @(posedge clk);
+            held_edge = hbu_tb.edge_count;
+
+            // Simulators differ on what a released register holds until its
+            // next edge, so the held value is forced again for an instant
+            // before the release.
+            @(posedge hbu_tb.strobe);
+            if (valid_held) begin
+              force hbu_top.u_readback.out_valid_q = held_valid;
+              release hbu_top.u_readback.out_valid_q;
+            end
+            if (data_held) begin
+              force hbu_top.u_readback.out_data_q = held_data;
+              release hbu_top.u_readback.out_data_q;
+            end
+
+            // The copy loads one load later
+            @(posedge clk);
+            @(negedge clk);
+            sampled = ~core_sync_n;
+            @(posedge clk);
+            @(posedge hbu_tb.strobe);
+            taken = sampled;
+            if (copy_held) begin
+              force hbu_clkrst.g_copy[6].rst = taken;
+              release hbu_clkrst.g_copy[6].rst;
+            end
+            @(negedge clk);
+            hbu_race_pkg::window = 1'b0;
+            hbu_race_pkg::held   = '0;
+          end
+          repeat (6) begin
+            @(negedge hbu_tb.strobe);
+            check_ports();
+          end
+        join
+        injected++;
+        $display("CHECK readback race: %s over edge %0d, beat 0 waiting", names[pattern], held_edge);
+      end
+    end
+  end
+
+  final begin
+    if (enabled && injected < PATTERNS) begin
+      hbu_tb.error($sformatf("readback_race: %0d of %0d patterns applied", injected, PATTERNS));
+      $display("BENCH FAIL after %0d errors in test readback_race", hbu_tb.errors);
+    end
+  end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -861,6 +1003,14 @@ bind hbu_clkrst hbu_ready_race u_ready_race (
   .ctl_phase   (ctl_phase),
   .core_rst    (core_rst),
   .port_rst    (port_rst)
+);
+
+bind hbu_clkrst hbu_readback_race u_readback_race (
+  .clk          (core_clk),
+  .core_sync_n  (core_sync_n),
+  .ctl_sync_n   (ctl_sync_n),
+  .ctl_phase    (ctl_phase),
+  .readback_rst (readback_rst)
 );
 
 // Counters by number: 0 atomics, 1 beats, 2 stalls, 3 hits, 4 updates,

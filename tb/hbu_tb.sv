@@ -2137,6 +2137,50 @@ module hbu_tb;
   endtask
 
   // ==========================================================================
+  // Readback registers parted by one load
+  // ==========================================================================
+  // Beat 0 of a line waits with rb_ready low when the core reset alone falls
+  // in a cycle that ends on a ctl_clk edge. The line first takes a beat of
+  // nonzero increments in beat 0's counters, so that a beat of zeros is
+  // told from the line's data. On RTL the bench with the bound checks holds
+  // a different set of the readback reset copy and response registers over
+  // that edge in each round.
+  task automatic test_readback_race();
+    longint unsigned beat_edge;
+    longint unsigned request_edge;
+    int line;
+
+    for (int round = 0; round < 8; round++) begin
+      // Line data
+      line = int'(below(LINES));
+      offer_beat(4'hF, line_bins(line, below(8), below(8), below(8), below(8)),
+                 {8'(1 + below(255)), 8'(1 + below(255)), 8'(1 + below(255)), 8'(1 + below(255))}, beat_edge);
+      wait_idle("before a readback across a core reset");
+
+      // Beat 0 waiting
+      rb_ready_hold = 1;
+      rb_ready      = 0;
+      offer_request(line, 0, request_edge);
+      while (!rb_valid) @(posedge strobe);
+      cycles(1 + int'(below(3)));
+
+      // Core reset from a ctl_clk cycle
+      while (!ctl_phase) @(posedge strobe);
+      set_core_reset(1);
+      cycles(16);
+      set_core_reset(0);
+      rb_ready_hold = 0;
+      rb_ready      = 1;
+
+      // Unit after the reset
+      wait_in_ready(150, "a core reset with readback registers parted");
+      read_back(line, 0);
+    end
+    wait_idle("after readbacks across core resets");
+    $display("CHECK readback race: 8 core resets asserted in a high ctl_phase cycle with beat 0 waiting, line read after each");
+  endtask
+
+  // ==========================================================================
   // Directed cases of the second review
   // ==========================================================================
   // ==========================================================================
@@ -2631,6 +2675,7 @@ module hbu_tb;
         test_reset_outputs();
       end
       "reset_outputs": test_reset_outputs();
+      "readback_race": test_readback_race();
       "events":       test_events();
       "reset_race": begin
         test_reset_race();

@@ -28,7 +28,6 @@ module tb_clkrst;
   logic                 dispatch_rst;
   logic [3:0]           slice_rst;
   logic                 readback_rst;
-  logic                 readback_rst_next;
   logic                 events_rst;
   logic [1:0]           outer_rst;
   logic                 ctl_rst;
@@ -48,7 +47,6 @@ module tb_clkrst;
     .dispatch_rst (dispatch_rst),
     .slice_rst    (slice_rst),
     .readback_rst (readback_rst),
-    .readback_rst_next (readback_rst_next),
     .events_rst   (events_rst),
     .outer_rst    (outer_rst),
     .ctl_rst      (ctl_rst),
@@ -73,7 +71,6 @@ module tb_clkrst;
   logic       phase_before;
   logic       both_before;
   logic       core_rst_before;
-  logic       readback_next_before;
   logic [1:0] core_rst_history;
   realtime    last_core_edge;
   int         ctl_edges  = 0;
@@ -88,7 +85,6 @@ module tb_clkrst;
     both_before     = (core_rst_n === 1'b0) && (ctl_rst_n === 1'b0);
     joint_age       = both_before ? 0 : joint_age + 1;
     core_rst_before      = core_rst;
-    readback_next_before = readback_rst_next;
     last_core_edge       = $realtime;
     core_edges++;
     cycle <= cycle + 1;
@@ -106,13 +102,9 @@ module tb_clkrst;
     end
     core_rst_history = {core_rst_history[0], core_rst_before};
 
-    // core_rst is a ctl_clk register, and the readback copy takes the value
-    // given ahead of each edge on readback_rst_next
+    // core_rst is a ctl_clk register
     if (checking && !scan_en && phase_before !== 1'b1 && core_rst !== core_rst_before) begin
       fail($sformatf("core_rst changed to %b at a core edge without a ctl_clk edge", core_rst));
-    end
-    if (checking && readback_rst !== readback_next_before) begin
-      fail($sformatf("readback_rst %b, readback_rst_next before the edge %b", readback_rst, readback_next_before));
     end
 
     // Copies of the core reset

@@ -12,14 +12,11 @@ module tb_readback;
 
   always #0.5 clk = ~clk;
 
-  // Reset register and its next value, as hbu_clkrst drives them: the
-  // register takes the request at every second edge, and rst_asserted is the
-  // request itself, high from the assertion until the synchronizer releases
+  // Reset copy, loaded with the request at every second edge as hbu_clkrst
+  // loads it
   logic                     reset_request = 1'b1;
   logic                     phase         = 1'b0;
   logic                     rst           = 1'b1;
-  logic                     rst_next;
-  logic                     rst_asserted;
   logic                     copy_misses_load = 1'b0;
   logic                     rb_accept;
   logic                     rb_busy;
@@ -31,8 +28,8 @@ module tb_readback;
   logic                     rb_ready;
   logic                     evt_read;
 
-  // An assertion close to a load edge may reach the output registers through
-  // rst_next and miss the copy, which then takes it one load later.
+  // An assertion close to a load edge may miss it, so the copy takes it one
+  // load later.
   always @(posedge clk) begin
     phase <= ~phase;
     if (phase) begin
@@ -41,14 +38,9 @@ module tb_readback;
     end
   end
 
-  assign rst_next     = phase ? reset_request : rst;
-  assign rst_asserted = reset_request;
-
   hbu_readback #(.NUM_BANKS(NUM_BANKS)) dut (
     .clk       (clk),
     .rst       (rst),
-    .rst_next  (rst_next),
-    .rst_asserted (rst_asserted),
     .scan_en   (1'b0),
     .rb_accept (rb_accept),
     .rb_busy   (rb_busy),
@@ -85,18 +77,12 @@ module tb_readback;
   logic [255:0] held_data;
   logic [1:0]   held_beat;
   int           ready_chance = 100;
-  bit           out_cleared  = 1'b0;
-  bit           rise_blocked = 1'b0;
 
   always @(posedge clk) begin
     logic busy_now;
     cycle <= cycle + 1;
 
-    // No rise while the reset is asserted
-    if (rise_blocked && rb_valid) fail("rb_valid rose while the reset was asserted");
-    rise_blocked = rst_asserted & ~rb_valid;
-
-    if (!rst && !out_cleared) begin
+    if (!rst) begin
       // Busy falls in the cycle in which the last beat is taken
       busy_now = busy_expect & ~(rb_valid & rb_ready & (next_beat == 3));
       if (rb_busy !== busy_now) fail($sformatf("rb_busy %b, expected %b", rb_busy, busy_now));
@@ -126,18 +112,15 @@ module tb_readback;
       end
       if (rb_accept) busy_expect = 1'b1;
     end else begin
-      // Cleared from the edge at which the output registers take the reset,
-      // whether or not the copy took it at the same edge
+      // Ports low in every cycle with the copy high
       if (cycle > 0 && (rb_valid || rb_data !== '0)) begin
-        fail($sformatf("rb_valid %b, rb_data %h after the reset reached the output registers, copy %b",
-                       rb_valid, rb_data, rst));
+        fail($sformatf("rb_valid %b, rb_data %h with the reset copy high", rb_valid, rb_data));
       end
       next_beat   = 0;
       busy_expect = 1'b0;
       held_valid  = 1'b0;
       last_taken  = 1'b0;
     end
-    out_cleared = rst_asserted & (out_cleared | rst_next);
   end
 
   // Master ready
@@ -197,9 +180,8 @@ module tb_readback;
     join
 
     // Beat 0 waits with rb_ready low, and the reset request rises once in
-    // each phase. In the third round it rises before a load edge that the
-    // copy misses, so for one load the output registers hold the reset and
-    // the copy does not.
+    // each phase. In the third round the copy misses a load edge, and the
+    // beat must stay offered, unchanged, until the copy takes the reset.
     $display("phase reset during a readback");
     for (int round = 0; round < 3; round++) begin
       ready_chance = 0;

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 
 build=${BUILD_DIR:-build/bench_hold}
 rtl=${HOLD_RTL:-rtl}
-runs=${RUNS:-"uniform:1 readback:1 commands:1 overflow:1 backpressure:1 resets:1 events:1 review:1 reset_race:1"}
+runs=${RUNS:-"uniform:1 readback:1 commands:1 overflow:1 backpressure:1 resets:1 events:1 review:1 reset_race:1 readback_race:1"}
 
 # Build
 # The hold checks are bound to nets inside hbu_window and hbu_dispatch, so
