@@ -171,10 +171,19 @@ module hbu_readback #(
   assign after_data = ({256{filled[beat_after]}} & slot_data[beat_after])
                     | ({256{after_arriving}} & beat_data);
 
+  // The data registers clear one cycle after the copy, from a register of
+  // its own, so that the copy's net carries only the port gate and the
+  // readback logic. The gate covers the cycle between, and the copy is high
+  // for at least two cycles.
+  logic         rst_delayed;
   logic [255:0] out_data_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    rst_delayed <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_delayed) begin
       out_data_q <= '0;
     end else if (take) begin
       out_data_q <= after_data;
