@@ -2,9 +2,9 @@
 .. hbu_top-reset-ports.rst  Port outputs during reset and their layout
 .. ============================================================================
 
-=========================================================
-hbu_top: port outputs during reset (runs rst-1 and rst-2)
-=========================================================
+=====================================================================
+hbu_top: port outputs during reset (runs rst-1, rst-2, rbr-1, rbr-2)
+=====================================================================
 
 1 Faults and fixes
 ==================
@@ -39,7 +39,8 @@ while ``rb_valid`` is low, for as long as the core synchronizer holds the
 reset. What remains open by reasoning: when the readback copy catches the
 assertion at a load edge and the output registers do not, ``rb_valid``
 falls one cycle after the copy, as before the fix. No gate was added on
-the readback output path, which misses its budget at SS.
+the readback output path, which misses its budget at SS. Section 4
+covers that race and its fix, which adds the gate.
 
 The tests, each seen failing on the RTL before its fix:
 
@@ -132,7 +133,14 @@ hold +7.7 ps at FF, 24.2 mW, IR drop 0.377%). The top's global route and
 its repairs gave rst-1's figures above to the last digit printed, with
 the same congestion report (M2 58, M3 1, M4 73, M5 1, M6 68, M7 1
 gcell edges over capacity).
-Its detailed route started from that database at 07:24, on 12 threads.
+Its detailed route started from that database at 07:24, on 12 threads,
+and was stopped with its work period in pass 0. The build folder was
+kept this time, and the route was started again from the same database
+at 16:17, on 12 threads: pass 0 ended with 78,959 violations, against
+97,977 for rst-1's pass 0 on the same database and thread count. Run
+rst-2 carries the RTL before the readback gate of section 4, so it is no
+longer the layout of the current RTL, and its later figures serve only
+to judge the flow.
 
 From an empty build folder, the chain to the unit's sign-off takes about
 nine hours on this machine: 4 hours 18 minutes to the start of the
@@ -140,11 +148,87 @@ top's detailed route, which took rst-1 more than two and a quarter hours
 for 14 passes, then the final stage, the hand-off views and the unit's
 ``signoff run`` (about an hour, most of it in drc).
 
-4 Not run
+4 Readback outputs in a reset race
+==================================
+
+The output registers ``rb_valid`` and ``rb_data`` cleared on the readback
+copy's next value and on the synchronizer output directly, so each of the
+257 registers sampled the asynchronous assertion apart from the copy and
+apart from the others. Where they resolved it at different edges, a port
+offered beat 0 while the readback logic was in reset, a beat of zeros with
+``rb_valid`` high, or nonzero ``rb_data`` with ``rb_valid`` low.
+
+A register that samples the assertion itself cannot be kept in step with
+the copy, and a register cleared from the copy falls one cycle after the
+reset has taken effect, the fault of section 1. The fix therefore keeps
+one sampler and gates the ports with it: the response registers
+(``out_valid_q``, ``out_data_q``) no longer see the synchronizer, and
+``rb_valid = out_valid_q & ~rst``, ``rb_data = out_data_q & ~rst``, with
+``rst`` the readback copy (commit 5126f21). The data registers clear from
+a register one cycle behind the copy (commit 5ae6b5b), so that the copy's
+net drives the gate and the readback logic only.
+
+The new case ``readback_race`` of the bench with the bound checks holds a
+different subset of the copy, ``out_valid_q`` and ``out_data_q`` over the
+edge at which the reset takes effect in each of 8 rounds, with beat 0
+waiting and ``rb_ready`` low. On the RTL of 8481116 (register names mapped
+to ``rb_valid`` and ``rb_data``) five patterns fail::
+
+    ERROR edge 443: readback_race, valid held: rb_valid high in the cycle ending at edge 444 with the readback copy 1
+    ERROR edge 601: readback_race, copy and valid held: beat 0 with 0000...0000 in the cycle ending at edge 602, ...
+    ERROR edge 757: readback_race, data held: rb_data 0000...22...12f...82 with rb_valid low in the cycle ending at edge 758
+    ERROR edge 901: readback_race, copy and data held: rb_data 000000f9... with rb_valid low in the cycle ending at edge 902
+    ERROR edge 1047: readback_race, valid and data held: rb_valid high in the cycle ending at edge 1048 with the readback copy 1
+
+At 5126f21 and 5ae6b5b all ten runs of the bench with the bound checks
+pass, and ``tb_readback`` checks that both ports are low in every cycle
+with the copy high (with the gate removed it fails: ``rb_valid 1, rb_data
+ffff... with the reset copy high``). ``make ci`` at 5ae6b5b passed its 11
+steps in 35 minutes: coverage 99.6% of lines and 98.4% of branches,
+mutants 100% of all and of control, uniform throughput 1,998 (2,017 with
+increment 1).
+
+The gate lengthens the readback output path. Run rbr-1 (``make`` at
+5126f21, stopped in its clock tree stage) and run rbr-2 (``make`` at 5ae6b5b,
+both on the bank of bank-signoff-17) gave at placement, on estimated
+parasitics with ideal clocks:
+
+=========  ============  ============  ======================================
+Run        WNS (ps)      TNS (ps)      Worst path
+=========  ============  ============  ======================================
+rst-2      -4.1          -4.1          (before the gate)
+rbr-1      -59.0         -1,004.2      ``rb_data[127]``, copy to pin
+rbr-2      -75.1         -679.4        ``rb_data[248]``, copy to pin
+=========  ============  ============  ======================================
+
+In rbr-1 the copy reached the gate through four buffers (239 ps from the
+clock edge to the gate's output), with 290 ps of wire on to the pin. In
+rbr-2 the copy's net is lighter and the gate's output is reached at 147
+ps, but the gate sits farther from the pin::
+
+    0.0    0.0 ^ readback_rst$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   58.1   58.1 v readback_rst$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   ...
+   12.4  147.4 v _081179_/Y (NOR2x2_ASAP7_75t_SL)
+   31.5  178.9 v place29137/Y (BUFx16f_ASAP7_75t_SL)
+  348.2  527.1 v wire21611/Y (BUFx16f_ASAP7_75t_SL)
+   18.0  545.1 v rb_data[248] (out)
+
+The picture runs/hbu_top-rbr-2-place.png is rbr-2's placed database,
+written to DEF by OpenROAD's ``write_def`` and drawn by
+flow/lib/picture.py with ``PIC_SHOW="OUTLINE M4 M6"`` and the bank's LEF.
+
+On rst-2's global route the readback data registers were the worst
+endpoints on their input side (``rb_data[127]$_SDFF_PP0_/D``, -341.0 ps
+early in its repairs), so the path from the banks to the pin is tight on
+both sides of its register, and the gate adds to the output side.
+
+5 Not run
 =========
 
-The unit's detailed route of rst-2 had not ended at this record, and its
-final stage, ``signoff run`` and own checks have no result yet; rst-1's
-route gave none either, nor did the second build of section 3.
-Gate-level runs of the new tests were not run
-outside the sign-off.
+At this record rst-2's detailed route is in its second pass and rbr-2
+has passed placement. Neither has a routed database, so the final stage,
+``signoff run`` of the unit and the own checks have no result on either;
+rst-1's route gave none either, nor did the second build of section 3.
+The bench with the bound checks runs on RTL only, so the readback race
+case has no gate-level run.

@@ -14,30 +14,27 @@ back in four 256-bit beats, and an AXI4-Lite slave at half the core clock
 carries commands, configuration and event counters. The unit is built in
 ASAP7 at 1.0 GHz, with the bank hardened once and placed eight times.
 
-![Unit, placement of run rst-1 on its repaired global route, which run rst-2 repeats (M4 and M6 shown)](runs/hbu_top-rst-1-grt.png)
+![Unit, placement of run rbr-2, the layout of the current RTL, before its clock tree (M4 and M6 shown)](runs/hbu_top-rbr-2-place.png)
 
 ## Status
 
-The layout of the current RTL is run rst-2 (runs/hbu_top-reset-ports.rst):
-`make` in an empty build folder at commit 9e86771, both levels from
-synthesis, with the RTL and flow of run rst-1, whose build folder was lost
-before its detailed route ended. Its state at this commit:
+The layout of the current RTL is run rbr-2 (runs/hbu_top-reset-ports.rst,
+section 4): `make` at commit 5ae6b5b, the unit from synthesis on the bank
+of run bank-signoff-17, whose RTL, tests and flow this commit keeps. At
+this commit it has passed placement and runs the stages up to the repairs
+on the global route. Its detailed route, final stage, `signoff run` and
+the project's own checks are still to run, so the unit has no extracted
+or signed-off figure.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
-  (run bank-signoff-17 at commit 9e86771, with the unit's testbench of that
-  commit; every recorded figure equals that of run bank-signoff-16).
-- The unit hbu_top is **not signed off**. Its detailed route was running
-  when this commit was made (run rst-1's route of the same database had
-  reached 1,045 violations after 14 passes in about two and a quarter
-  hours); the final stage, the unit's `signoff run` and the project's own
-  checks follow it, so no extracted or signed-off figure of the unit
-  exists yet.
-  On its global route after the repairs (estimates, equal to rst-1's)
-  setup misses by 127.4 ps at SS and hold by 42.2 ps at FF, with 202
-  gcell edges over capacity.
-- The function checks of the unit pass on RTL at commit 9e86771: bench,
-  coverage (99.6% of lines, 98.8% of branches) and mutants (30 of 30, and
-  20 of 20 in control logic), in `make ci`.
+  (run bank-signoff-17 at commit 9e86771).
+- The unit hbu_top is **not signed off**. At placement (estimates) the
+  worst setup slack is -75.1 ps at SS, on the readback output rb_data,
+  whose path now passes the gate that holds the port low while the
+  readback logic is in reset.
+- The function checks of the unit pass on RTL at commit 5ae6b5b: bench,
+  coverage (99.6% of lines, 98.4% of branches) and mutants (all and
+  control logic at 100%), in `make ci`.
 - The uniform-bin throughput target is missed: 1,998 atomics per 1,000
   cycles with increments drawn from 0 to 255 (2,017 with increment 1),
   against 2,000.
@@ -50,44 +47,44 @@ Every path through an SRAM rests on the kit's typical-only fakeram view,
 so all timing and power figures through the macros are estimates.
 
 Release 1.0 is commit 146b87f (run rel-2, runs/release.rst). Its unit
-layout was capped in detailed routing and is superseded by the layout
-above; its hand-off views serve integration trials only.
+layout was capped in detailed routing and is superseded; its hand-off
+views serve integration trials only.
 
 ## Targets and results
 
 The table gives every target of the requirements against the current
 result. Timing is at SS with 5% OCV for setup and at FF for hold, on
-extracted parasitics; the unit's rows wait for run rst-2's sign-off.
+extracted parasitics; the unit's rows wait for run rbr-2's sign-off.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | not yet measured (global-route estimate after repairs -127.4 ps) | rst-2, 9e86771 |
+| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | not yet measured (placement estimate -75.1 ps) | rbr-2, 5ae6b5b |
 | core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-17, 9e86771 |
-| Hold at FF, unit | slack at least 0 | not yet measured (estimate -42.2 ps) | rst-2, 9e86771 |
+| Hold at FF, unit | slack at least 0 | not yet measured | rbr-2, 5ae6b5b |
 | Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-17, 9e86771 |
-| Flat timing across both levels, func and shift, SS and FF | slack at least 0 | not yet measured | rst-2 |
-| Readback port skew of core_clk | at most 50 ps | not yet measured | rst-2 |
-| Cells as placed | about 200,000 | not yet counted | rst-2 |
-| SRAM macros | 32 | 32 (4 in each bank) | rst-2 |
-| Image histogram throughput, RTL | at least 4,000 atomics per 1,000 cycles | 4,000 | bank-signoff-17, 9e86771 |
-| Uniform-bin throughput, RTL | at least 2,000 atomics per 1,000 cycles | **1,998** (increments 0 to 255; 2,017 with increment 1) | bank-signoff-17, 9e86771 |
-| Latency from ingress to bin write, no contention | at most 13 cycles | 12 | bank-signoff-17, 9e86771 |
-| core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | not yet measured | rst-2 |
-| Hold buffer area | under 10% of cell area | not yet measured | rst-2 |
-| SLVT share | at most 32% of cells | not yet measured | rst-2 |
+| Flat timing across both levels, func and shift, SS and FF | slack at least 0 | not yet measured | rbr-2 |
+| Readback port skew of core_clk | at most 50 ps | not yet measured | rbr-2 |
+| Cells as placed | about 200,000 | not yet counted | rbr-2 |
+| SRAM macros | 32 | 32 (4 in each bank) | rbr-2 |
+| Image histogram throughput, RTL | at least 4,000 atomics per 1,000 cycles | 4,000 | make ci, 5ae6b5b |
+| Uniform-bin throughput, RTL | at least 2,000 atomics per 1,000 cycles | **1,998** (increments 0 to 255; 2,017 with increment 1) | make ci, 5ae6b5b |
+| Latency from ingress to bin write, no contention | at most 13 cycles | 12 | make ci, 5ae6b5b |
+| core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | not yet measured | rbr-2 |
+| Hold buffer area | under 10% of cell area | not yet measured | rbr-2 |
+| SLVT share | at most 32% of cells | not yet measured | rbr-2 |
 | Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-17, 9e86771 |
-| Static IR drop, top | at most 1.5% (its share of 2.5%) | not yet measured | rst-2 |
-| Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rst-2 |
-| Plain channels | at most 12 um | 10.908 um | rst-2 |
-| Top detailed routing, DRC, LVS | clean | not yet measured | rst-2 |
-| Slew and capacitance | within Liberty and SDC limits | not yet measured (estimate: 23 pins over at SS) | rst-2 |
-| Scan shift, 36 chains | every chain flushes | not yet run | rst-2 |
+| Static IR drop, top | at most 1.5% (its share of 2.5%) | not yet measured | rbr-2 |
+| Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2 |
+| Plain channels | at most 12 um | 10.908 um | rbr-2 |
+| Top detailed routing, DRC, LVS | clean | not yet measured | rbr-2 |
+| Slew and capacitance | within Liberty and SDC limits | not yet measured | rbr-2 |
+| Scan shift, 36 chains | every chain flushes | not yet run | rbr-2 |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck in CI |
-| Coverage, lines and branches | 90% | 99.6% and 98.8% (unit) | make ci, 9e86771 |
-| Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 9e86771 |
+| Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
+| Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 5ae6b5b |
 | Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate) | bank-signoff-17, 9e86771 |
 | SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-17, 9e86771 |
-| SIGNOFF PASS, unit | SIGNOFF PASS | not yet run | rst-2 |
+| SIGNOFF PASS, unit | SIGNOFF PASS | not yet run | rbr-2 |
 
 ## Test command
 
@@ -99,9 +96,9 @@ back end; the four-state reset check; `signoff run signoff/hbu_top.toml
 signoff/hbu_bank.toml --only lock,design,bench`; the bank flow through
 global placement with its constraint, macro and supply checks; `signoff run
 --early` on both levels; and the floorplan and scan checks of the placed
-bank. It ends with a line `N passed, N failed` and takes 20 to 30
-minutes on a clean clone (27 minutes at commit 9e86771, beside a flow run
-on the same machine).
+bank. It ends with a line `N passed, N failed` and takes 20 to 35
+minutes on a clean clone (35 minutes at commit 5ae6b5b, beside two flow
+runs on the same machine).
 
 Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
 each level with its own output folder, then the project's own checks;
@@ -155,19 +152,21 @@ packages when missing).
 
 Every open item also stands in signoff/pending, with its figure.
 
-- Unit layout, timing and sign-off: run rst-2 is in detailed routing at
-  this commit. Its final stage, `signoff run` of the unit (with the bank's
-  run in place, so that the unit's static IR drop counts every bank's
-  power) and the project's own checks are still to run.
+- Unit layout, timing and sign-off: run rbr-2 has not reached its
+  detailed route at this commit. Its detailed route, final stage, `signoff
+  run` of the unit (with the bank's run in place, so that the unit's
+  static IR drop counts every bank's power) and the project's own checks
+  are still to run.
+- Readback output budget: the port gate on rb_valid and rb_data, which
+  the reset rules of the interface specification (sections 2.4 and 6.1)
+  call for, lengthens the output path. At placement of run rbr-2 the
+  worst path, rb_data[248], misses its 470 ps by 75.1 ps, 380 ps of it in
+  the wire from the gate to the pin (runs/hbu_top-reset-ports.rst,
+  section 4).
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
   with increments drawn from 0 to 255 (runs/hbu_top-reset-ports.rst,
   section 2). Each atomic on uniform bins then needs its own UPDATE, and
   the window's bound leaves no joins across beats to make up the dispatch
   lanes' conflicts. No RTL change was made for it.
-- Global route overflow: 202 gcell edges in runs rst-1 and rst-2; no global route
-  has reached zero.
-- The readback output registers and the readback reset copy each sample
-  the core reset assertion. If the copy catches it at a load edge and the
-  registers do not, rb_valid falls one cycle after the copy
-  (runs/hbu_top-reset-ports.rst, section 1). No gate was added on the
-  readback output path, which has missed its budget at SS.
+- Global route overflow: 202 gcell edges in runs rst-1 and rst-2 (the RTL
+  before the readback gate); no global route has reached zero.
