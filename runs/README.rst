@@ -161,7 +161,7 @@ rst-1                2e97447     grt      -127.4     -936        -42.2 FF    202
 bank-signoff-17      9e86771     final    +14.5      0.0         +7.7 FF     0           0        2,075         hbu_top-reset-ports.rst
 rst-2                9e86771     grt      -127.4     -936        -42.2 FF    202         \-       \-            hbu_top-reset-ports.rst
 rbr-1                5126f21     place    -59.0      -1,004      \-          \-          \-       \-            hbu_top-reset-ports.rst
-rbr-2                5ae6b5b     place    -75.1      -679        \-          \-          \-       \-            hbu_top-reset-ports.rst
+rbr-2                5ae6b5b     grt      -120.2     -7,403      -36.3 FF    434         \-       \-            hbu_top-reset-ports.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================

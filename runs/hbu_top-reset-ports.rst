@@ -136,8 +136,11 @@ gcell edges over capacity).
 Its detailed route started from that database at 07:24, on 12 threads,
 and was stopped with its work period in pass 0. The build folder was
 kept this time, and the route was started again from the same database
-at 16:17, on 12 threads: pass 0 ended with 78,959 violations, against
-97,977 for rst-1's pass 0 on the same database and thread count. Run
+at 16:17, on 12 threads, beside the stages of rbr-2 on 4. Its counts
+after passes 0 to 11 were 78,959, 34,164, 31,937, 9,981, 6,216, 4,574,
+3,870, 3,277, 2,829, 2,426, 1,849 and 1,391, against 97,977 for rst-1's
+pass 0 on the same database and thread count and 1,422 after its pass
+11. Run
 rst-2 carries the RTL before the readback gate of section 4, so it is no
 longer the layout of the current RTL, and its later figures serve only
 to judge the flow.
@@ -214,6 +217,34 @@ ps, but the gate sits farther from the pin::
   348.2  527.1 v wire21611/Y (BUFx16f_ASAP7_75t_SL)
    18.0  545.1 v rb_data[248] (out)
 
+In rbr-2's placement the 256 data registers stand on the spine with their
+mean at x = 554 um, y = 83 um, the gate of ``rb_data[248]`` at x = 621 um,
+and its pin on the south edge at x = 436 um, so the output crosses about
+270 um of the die. The readback pins lie in the centre column, east of
+the clock pin (pins.tcl), while the data registers and gates are placed
+about 120 to 190 um east of that pin. Setting the response registers and
+their gates beside the pins would move that wire to their input side,
+which was the worse side on rst-2's global route (below), so it is the
+whole run from the banks to the pin that has to be shortened. No change
+was tried.
+
+The global route of rbr-2 leaves 434 gcell edges over capacity (M6 177,
+M2 133, M4 120, M7 3, M3 1), against 202 for rst-2. Its repairs (4
+threads, 101 minutes) read::
+
+    [INFO FLW-0991] routed   slow setup -628.9 ps, TNS -327612.0 ps, hold    1.7 ps
+    [INFO FLW-0991] routed   fast setup  -78.1 ps, TNS    -206.9 ps, hold  -36.2 ps
+    [INFO FLW-0992] routed   4035 slew and 9 capacitance violations
+    [INFO FLW-0991] hold     slow setup -120.2 ps, TNS   -7403.3 ps, hold    4.7 ps
+    [INFO FLW-0991] hold     fast setup   27.4 ps, TNS       0.0 ps, hold  -36.3 ps
+    [INFO FLW-0992] hold     4 slew and 0 capacitance violations
+
+The setup repair ends on ``rb_data[242]`` (-116.1 ps in its own table),
+so the readback outputs are now the unit's worst class, and the TNS is
+eight times rst-2's. The stage was stopped as its detailed route began,
+so rbr-2's repaired global route is the database the detailed route
+starts from.
+
 The picture runs/hbu_top-rbr-2-place.png is rbr-2's placed database,
 written to DEF by OpenROAD's ``write_def`` and drawn by
 flow/lib/picture.py with ``PIC_SHOW="OUTLINE M4 M6"`` and the bank's LEF.
@@ -226,8 +257,8 @@ both sides of its register, and the gate adds to the output side.
 5 Not run
 =========
 
-At this record rst-2's detailed route is in its second pass and rbr-2
-has passed placement. Neither has a routed database, so the final stage,
+At this record rst-2's detailed route is in its 13th pass and rbr-2
+has passed its repairs on the global route. Neither has a routed database, so the final stage,
 ``signoff run`` of the unit and the own checks have no result on either;
 rst-1's route gave none either, nor did the second build of section 3.
 The bench with the bound checks runs on RTL only, so the readback race

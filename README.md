@@ -21,17 +21,17 @@ ASAP7 at 1.0 GHz, with the bank hardened once and placed eight times.
 The layout of the current RTL is run rbr-2 (runs/hbu_top-reset-ports.rst,
 section 4): `make` at commit 5ae6b5b, the unit from synthesis on the bank
 of run bank-signoff-17, whose RTL, tests and flow this commit keeps. At
-this commit it has passed placement and runs the stages up to the repairs
-on the global route. Its detailed route, final stage, `signoff run` and
-the project's own checks are still to run, so the unit has no extracted
-or signed-off figure.
+this commit it has passed the repairs on the global route. Its detailed
+route, final stage, `signoff run` and the project's own checks are still
+to run, so the unit has no extracted or signed-off figure.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
   (run bank-signoff-17 at commit 9e86771).
-- The unit hbu_top is **not signed off**. At placement (estimates) the
-  worst setup slack is -75.1 ps at SS, on the readback output rb_data,
-  whose path now passes the gate that holds the port low while the
-  readback logic is in reset.
+- The unit hbu_top is **not signed off**. On its global route after the
+  repairs (estimates) setup misses by 120.2 ps at SS (TNS 7.40 ns, worst
+  on the readback output rb_data, whose path now passes the gate that
+  holds the port low while the readback logic is in reset) and hold by
+  36.3 ps at FF, with 434 gcell edges over capacity.
 - The function checks of the unit pass on RTL at commit 5ae6b5b: bench,
   coverage (99.6% of lines, 98.4% of branches) and mutants (all and
   control logic at 100%), in `make ci`.
@@ -58,9 +58,9 @@ extracted parasitics; the unit's rows wait for run rbr-2's sign-off.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | not yet measured (placement estimate -75.1 ps) | rbr-2, 5ae6b5b |
+| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | not yet measured (global-route estimate after repairs -120.2 ps) | rbr-2, 5ae6b5b |
 | core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-17, 9e86771 |
-| Hold at FF, unit | slack at least 0 | not yet measured | rbr-2, 5ae6b5b |
+| Hold at FF, unit | slack at least 0 | not yet measured (estimate -36.3 ps) | rbr-2, 5ae6b5b |
 | Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-17, 9e86771 |
 | Flat timing across both levels, func and shift, SS and FF | slack at least 0 | not yet measured | rbr-2 |
 | Readback port skew of core_clk | at most 50 ps | not yet measured | rbr-2 |
@@ -77,7 +77,7 @@ extracted parasitics; the unit's rows wait for run rbr-2's sign-off.
 | Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2 |
 | Plain channels | at most 12 um | 10.908 um | rbr-2 |
 | Top detailed routing, DRC, LVS | clean | not yet measured | rbr-2 |
-| Slew and capacitance | within Liberty and SDC limits | not yet measured | rbr-2 |
+| Slew and capacitance | within Liberty and SDC limits | not yet measured (estimate: 4 pins over at SS) | rbr-2 |
 | Scan shift, 36 chains | every chain flushes | not yet run | rbr-2 |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck in CI |
 | Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
@@ -152,7 +152,7 @@ packages when missing).
 
 Every open item also stands in signoff/pending, with its figure.
 
-- Unit layout, timing and sign-off: run rbr-2 has not reached its
+- Unit layout, timing and sign-off: run rbr-2 has not started its
   detailed route at this commit. Its detailed route, final stage, `signoff
   run` of the unit (with the bank's run in place, so that the unit's
   static IR drop counts every bank's power) and the project's own checks
@@ -161,12 +161,14 @@ Every open item also stands in signoff/pending, with its figure.
   the reset rules of the interface specification (sections 2.4 and 6.1)
   call for, lengthens the output path. At placement of run rbr-2 the
   worst path, rb_data[248], misses its 470 ps by 75.1 ps, 380 ps of it in
-  the wire from the gate to the pin (runs/hbu_top-reset-ports.rst,
+  the wire from the gate to the pin, and after the repairs on its global
+  route rb_data[242] is still the worst endpoint (runs/hbu_top-reset-ports.rst,
   section 4).
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
   with increments drawn from 0 to 255 (runs/hbu_top-reset-ports.rst,
   section 2). Each atomic on uniform bins then needs its own UPDATE, and
   the window's bound leaves no joins across beats to make up the dispatch
   lanes' conflicts. No RTL change was made for it.
-- Global route overflow: 202 gcell edges in runs rst-1 and rst-2 (the RTL
-  before the readback gate); no global route has reached zero.
+- Global route overflow: 434 gcell edges in run rbr-2 (202 in runs rst-1
+  and rst-2, on the RTL before the readback gate); no global route has
+  reached zero.
