@@ -2,26 +2,30 @@
 # ============================================================================
 # run_all.sh  Landing checks, counted
 # ============================================================================
+# The checks run in two lanes side by side: the function lane (benches and
+# the function checks of sign-off) and the flow lane (the bank's placement,
+# the top's synthesis and the early sign-off of both levels). The lanes share
+# no output folder. The function lane's sign-off runs on 10 threads and the
+# flow lane on 4, 14 of the machine's 15 cores.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/lane_*.result build/ci/lane_*.out
 
-# One step
+# One step: its log in build/ci/NAME.log, its verdict in the lane's result
+# file, one line "pass NAME" or "FAIL NAME"
 step() {
-  local name="$1"
-  shift
+  local lane="$1" name="$2"
+  shift 2
+  local start=$SECONDS
   echo "=== $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    pass"
+    echo "pass $name" >> "build/ci/lane_$lane.result"
+    echo "    pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "    FAIL, last lines of build/ci/$name.log:"
+    echo "FAIL $name" >> "build/ci/lane_$lane.result"
+    echo "    FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
   fi
 }
@@ -40,34 +44,56 @@ run_signoff() {
   signoff_ok "$log"
 }
 
-# Unit benches
-step unit_bank  bash tests/bank/run.sh
-step unit_front bash tests/front/run.sh
-step unit_back  bash tests/back/run.sh
-step xcheck     make xcheck
+# Function lane: unit benches, the four-state reset check and the function
+# checks of both levels
+function_lane() {
+  step function unit_bank  bash tests/bank/run.sh
+  step function unit_front bash tests/front/run.sh
+  step function unit_back  bash tests/back/run.sh
+  step function xcheck     make xcheck
+  step function signoff_function run_signoff function signoff/hbu_top.toml \
+    --only lock,design,bench,coverage,mutants -j 10 --out build/ci/function
+  step function signoff_bank_function run_signoff bank_function signoff/hbu_bank.toml \
+    --only lock,design,bench -j 4 --out build/ci/bank_function
+}
 
-# Function checks of the unit
-step signoff_function run_signoff function signoff/hbu_top.toml \
-  --only lock,design,bench,coverage,mutants -j 12 --out build/ci/function
+# Flow lane: the bank flow through global placement; the constraints of both
+# levels, early (the bank on its global placement, the top on its
+# synthesized netlist over the bank's views); the floorplan and scan targets
+# of the placed bank
+flow_lane() {
+  step flow flow_bank make ci-flow
+  step flow early_bank run_signoff early_bank signoff/hbu_bank.toml \
+    --early build/hbu_bank/gp.odb --out build/ci/early_bank
+  step flow synth_top make BANK_VIEWS_FROM=place top-synth top-bank-views
+  step flow early_top run_signoff early_top signoff/hbu_top.toml \
+    --early build/hbu_top/synth.v --out build/ci/early_top
+  step flow floorplan_bank make bank-flow-checks
+}
 
-step signoff_bank_function run_signoff bank_function signoff/hbu_bank.toml \
-  --only lock,design,bench -j 4 --out build/ci/bank_function
+function_lane > build/ci/lane_function.out 2>&1 &
+function_pid=$!
+flow_lane > build/ci/lane_flow.out 2>&1 &
+flow_pid=$!
+wait "$function_pid"
+wait "$flow_pid"
 
-# Bank flow through global placement
-step flow_bank make ci-flow
+echo "--- function lane"
+cat build/ci/lane_function.out
+echo "--- flow lane"
+cat build/ci/lane_flow.out
 
-# Constraints of both levels, early: the bank on its global placement, the
-# top on its synthesized netlist over the bank's views
-step early_bank run_signoff early_bank signoff/hbu_bank.toml \
-  --early build/hbu_bank/gp.odb --out build/ci/early_bank
-step synth_top make BANK_VIEWS_FROM=place top-synth top-bank-views
-step early_top run_signoff early_top signoff/hbu_top.toml \
-  --early build/hbu_top/synth.v --out build/ci/early_top
-
-# Floorplan and scan targets of the placed bank
-step floorplan_bank make bank-flow-checks
-
+# Every step of both lanes has to report; a missing verdict fails.
+expected=11
+passed=$(cat build/ci/lane_*.result 2>/dev/null | grep -c '^pass ')
+failed=$(cat build/ci/lane_*.result 2>/dev/null | grep -c '^FAIL ')
+failures=$(cat build/ci/lane_*.result 2>/dev/null | sed -n 's/^FAIL //p' | tr '\n' ' ')
+missing=$((expected - passed - failed))
 echo
-echo "failed steps:${failures:- none}"
+echo "failed steps: ${failures:-none}"
+if [ "$missing" -ne 0 ]; then
+  echo "steps without a verdict: $missing of $expected"
+  failed=$((failed + missing))
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
