@@ -78,11 +78,24 @@ build/hbu_top/grt_repair.odb: build/hbu_top/grt.odb build/hbu_top/grt_repair.sta
 # Detailed routing starts from the repairs on the global route
 # (grt_repair.tcl) and follows the guides written with that database, so
 # both are put back together under the names the flow's route step reads.
+#
+# The route is capped at TOP_ROUTE_PASSES passes, without the antenna
+# rounds after it, so that the stage ends inside one work period of the
+# build folder. On the repaired global route of run rbr-2 (434 gcell edges
+# over capacity) the uncapped route took 45 and 35 minutes for its first two
+# passes on 12 threads, and rst-2's (202 over) stood at 1,034 violations
+# after 13 passes and nearly five hours, its late passes 20 to 33 minutes
+# each. A capped route leaves violations for sign-off's drc to report.
+# TOP_ROUTE_PASSES= (empty) gives the flow's setting of late.mk: up to 64
+# passes and five antenna rounds.
+TOP_ROUTE_PASSES ?= 4
+top_route_cap = $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=)
+
 build/hbu_top/route.odb: build/hbu_top/grt_repair.odb
 	cp build/hbu_top/grt_repair.odb $(top_results)/5_1_grt.odb
 	cp build/hbu_top/grt_repair.sdc $(top_results)/5_1_grt.sdc
 	cp build/hbu_top/grt_repair.guide $(top_results)/route.guide
-	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(top_orfs) $(top_route_cap) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(top_results)/5_route.odb $@
 	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc
 
