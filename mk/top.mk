@@ -79,9 +79,10 @@ build/hbu_top/grt_repair.odb: build/hbu_top/grt.odb build/hbu_top/grt_repair.sta
 # (grt_repair.tcl) and follows the guides written with that database, so
 # both are put back together under the names the flow's route step reads.
 #
-# The route is capped at TOP_ROUTE_PASSES passes, without the antenna
-# rounds after it, so that the stage ends inside one work period of the
-# build folder. On the repaired global route of run rbr-2 (434 gcell edges
+# The route ends after its pass number TOP_ROUTE_PASSES (the flow's
+# DETAILED_ROUTE_END_ITERATION; passes 0 to 4 with the default), without
+# the antenna rounds after it, so that the stage ends inside one work
+# period of the build folder. On the repaired global route of run rbr-2 (434 gcell edges
 # over capacity) the uncapped route took 45 and 35 minutes for its first two
 # passes on 12 threads, and rst-2's (202 over) stood at 1,034 violations
 # after 13 passes and nearly five hours, its late passes 20 to 33 minutes

@@ -263,3 +263,95 @@ has passed its repairs on the global route. Neither has a routed database, so th
 rst-1's route gave none either, nor did the second build of section 3.
 The bench with the bound checks runs on RTL only, so the readback race
 case has no gate-level run.
+
+5 Detailed route, final stage and sign-off of rbr-2
+===================================================
+
+The detailed route of rbr-2 started from its repaired global route on 12
+threads, uncapped as committed at 5ae6b5b, and read 100,252 violations
+after pass 0 (36 minutes, beside ``make ci`` at nice 19). Its pass 1 took
+another 35 minutes. At the pace of rst-2's route (1,034 violations after
+13 passes and nearly five hours, late passes of 20 to 33 minutes) the
+uncapped route could not end with time left in the work period for the
+final stage and the sign-off, so it was stopped in pass 2 and started
+again from the same database with the cap of commit 9218fa6
+(``TOP_ROUTE_PASSES`` = 4 in mk/top.mk: passes 0 to 4, no antenna rounds).
+Its counts after passes 0 to 4 were 100,252, 36,191, 33,726, 9,531 and
+5,626, in 37, 37, 24, 19 and 13 minutes; the stage took 2 hours 15
+minutes, and the final stage 11 minutes. The router's report of the 5,626
+(5_route_drc.rpt)::
+
+    2,493 Lef58EolKeepOut        572 Lef58SpacingEndOfLine
+    1,571 Short                  544 Metal Spacing
+      342 Lef58CutSpacingTable    64 Cut Short
+       38 Recheck                  2 Corner Spacing
+
+The global route's 434 gcell edges over capacity gather in the spine: 199
+of them lie between x = 500 and 550 um and y = 75 and 125 um. Of the
+12,108 cells placed between x = 500 and 600 um and y = 75 and 125 um
+(read from the repaired global route's database), 531 are readback slot
+registers, 465 are delta registers of the dispatch window, 267 belong to
+the readback OR trees and 116 are readback response registers, beside
+7,615 unnamed logic cells and about 2,300 repair buffers.
+
+The unit's ``signoff run signoff/hbu_top.toml -j 12 --record`` (run
+rbr-2-signoff) ran on that final database from the checkout of 9218fa6
+with the pending rows for routing, drc and lvs of the capped route, with
+the bank's run bank-signoff-17 in place. Its verdict is SIGNOFF FAIL:
+22 checks passed, clocks and levels failed, routing, drc, lvs, slack,
+electrical and goals are open. Its check lines are in
+runs/rbr-2-signoff.txt. Main figures:
+
+=============================  ===============================================================
+Check                          rbr-2-signoff
+=============================  ===============================================================
+setup, func, SS                -182.4 ps, dispatch ``free_valid`` to ``bank_older``; 1,084 of
+                               24,538 endpoints, 42.62 ns in all
+output setup, func, SS         -161.7 ps, ``readback_rst`` to ``rb_data[236]``; 236 of 305
+                               endpoints, 9.815 ns in all
+setup and output setup, TT     -9.0 ps (1 endpoint); -68.7 ps (21 endpoints)
+output setup, FF               -14.4 ps (2 endpoints)
+hold, func, FF                 -17.6 ps, dispatch ``entry_delta`` to ``dsp0_delta``; 178
+                               endpoints, 1.179 ns in all (TT: -2.7 ps, 9 endpoints)
+removal, shift                 -78.2 ps at SS, ``core_rst_n`` to the core synchronizer's
+                               first stage (2 endpoints)
+slew, SS                       227 pins over 320 ps, worst 725.7 ps (``clone44331/A``)
+clocks                         readback port skew 52.5 ps at SS against 50 (8 of 815 port
+                               registers, worst ``u_readback.out_data_q[166]``); clock slew
+                               92.0 ps at TT against 60 (5 pins, ``dsp_valid[6]``)
+lvs                            248 shorts, one of them VDD to VSS
+power                          211 mW at the workload, each bank with the 24.23 mW of its
+                               own run
+ir                             VDD 1.35%, VSS 1.28% (limit 1.5%): pass
+=============================  ===============================================================
+
+The worst internal path at SS runs through ``place31563``, a 16x buffer
+whose output net takes 319 ps and has the second worst slew of the run
+(662 ps); the setup figure is 62 ps worse than the estimate after the
+global-route repairs (-120.2 ps), so the capped route's detours cost the
+most on long nets. The readback output path is as in section 4: from the
+copy through the port gate to a pin about 270 um away.
+
+The power check counted each of the eight banks with the 24.23 mW of the
+bank's run then in place, bank-signoff-17, and the ir check drew its
+currents from the unit's 211 mW (the earlier 0.794% of sel-13e had 17.9
+mW). The levels check failed, though: bank-signoff-17 was made at
+9e86771, and the bank's bench is the unit's bench, whose RTL
+(hbu_readback.sv, hbu_clkrst.sv, hbu_top.sv) has changed since. A
+figure that depends on power is therefore not taken from this run.
+
+The project's own checks on the same databases and the run's SPEF:
+
+==============  =======================================================================
+Check           Result
+==============  =======================================================================
+scan-check      pass: bank 4 chains, unit 36 chains (longest 2,494 flops, 2,622
+                shift cycles)
+figures-check   pass: 205,974 cells, SLVT 16.2% (limit 32%), hold cells 5.0% of
+                cell area (limit under 10%)
+clock-check     fail: core_clk insertion 583.9 ps (limit 590), skew 119.3 ps (limit
+                100); ctl_clk insertion 426.2 ps (limit 420); bank clock port R0
+                against MX 20.3 ps (limit 20)
+flat-timing     fail: func SS setup -186.0 ps (TNS -68.9 ns); func FF hold -17.6 ps;
+                shift SS hold -82.3 ps; shift FF hold -17.6 ps
+==============  =======================================================================

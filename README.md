@@ -14,34 +14,44 @@ back in four 256-bit beats, and an AXI4-Lite slave at half the core clock
 carries commands, configuration and event counters. The unit is built in
 ASAP7 at 1.0 GHz, with the bank hardened once and placed eight times.
 
-![Unit, placement of run rbr-2, the layout of the current RTL, before its clock tree (M4 and M6 shown)](runs/hbu_top-rbr-2-place.png)
+![Unit, final layout of run rbr-2, the layout of the current RTL (M4, M6 and M7 shown)](runs/hbu_top-rbr-2-final.png)
 
 ## Status
 
 The layout of the current RTL is run rbr-2 (runs/hbu_top-reset-ports.rst,
-section 4): `make` at commit 5ae6b5b, the unit from synthesis on the bank
-of run bank-signoff-17, whose RTL, tests and flow this commit keeps. At
-this commit it has passed the repairs on the global route. Its detailed
-route, final stage, `signoff run` and the project's own checks are still
-to run, so the unit has no extracted or signed-off figure.
+sections 4 and 5): `make` at commit 5ae6b5b from synthesis of the unit
+on the bank of run bank-signoff-17, its detailed route capped at five
+passes by commit 9218fa6 so that it ends inside one work period, then the
+final stage and the unit's `signoff run` (run rbr-2-signoff) and the project's own checks. The RTL, tests and
+flow of this commit are those of that layout.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
   (run bank-signoff-17 at commit 9e86771).
-- The unit hbu_top is **not signed off**. On its global route after the
-  repairs (estimates) setup misses by 120.2 ps at SS (TNS 7.40 ns, worst
-  on the readback output rb_data, whose path now passes the gate that
-  holds the port low while the readback logic is in reset) and hold by
-  36.3 ps at FF, with 434 gcell edges over capacity.
-- The function checks of the unit pass on RTL at commit 5ae6b5b: bench,
-  coverage (99.6% of lines, 98.4% of branches) and mutants (all and
-  control logic at 100%), in `make ci`.
+- The unit hbu_top is **not signed off**: run rbr-2-signoff ends in
+  SIGNOFF FAIL. The capped route leaves 5,626 router violations (1,571
+  shorts), so routing, drc and lvs fail; setup misses by 182.4 ps at SS
+  inside the unit and by 161.7 ps on the readback output rb_data, whose
+  path passes the gate that holds the port low while the readback logic
+  is in reset; hold misses by 17.6 ps at FF; 227 pins are over the slew
+  limit; the clocks check fails on the readback port skew (52.5 ps
+  against 50) and the clock slew at TT. The clocks check had no pending
+  row when the run was made, which turns its OPEN into FAIL; the row is
+  now in signoff/pending.
+- Static IR drop: run rbr-2-signoff read VDD 1.35% and VSS 1.28% (limit
+  1.5%) at 211 mW, with each bank at the 24.23 mW of run
+  bank-signoff-17; its levels check failed, since that bank run is older
+  than the top RTL that the bank's bench reads, so the figure stands
+  only once the bank's run is renewed.
+- The function checks of the unit pass on RTL and netlist in the same
+  run: bench, gatesim, coverage (99.6% of lines, 98.4% of branches) and
+  mutants (all and control logic at 100%).
 - The uniform-bin throughput target is missed: 1,998 atomics per 1,000
   cycles with increments drawn from 0 to 255 (2,017 with increment 1),
   against 2,000.
-- `make signoff` from an empty build folder takes about nine hours on 15
-  cores (run rst-2, runs/hbu_top-reset-ports.rst, section 3), so its
-  unit half has to run across more than one work period of the build
-  folder.
+- `make signoff` from an empty build folder takes about eight hours on
+  15 cores with the capped route (4 hours 18 minutes to the top's
+  detailed route, 2 hours 15 minutes for it, then about an hour and a
+  quarter of final stage, hand-off views and sign-off).
 
 Every path through an SRAM rests on the kit's typical-only fakeram view,
 so all timing and power figures through the macros are estimates.
@@ -54,37 +64,39 @@ views serve integration trials only.
 
 The table gives every target of the requirements against the current
 result. Timing is at SS with 5% OCV for setup and at FF for hold, on
-extracted parasitics; the unit's rows wait for run rbr-2's sign-off.
+extracted parasitics; the unit's rows are run rbr-2-signoff's and the
+project's own checks on the same layout (runs/hbu_top-reset-ports.rst,
+section 5), on 9218fa6.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | not yet measured (global-route estimate after repairs -120.2 ps) | rbr-2, 5ae6b5b |
+| core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | **-182.4 ps** (1,084 endpoints, TNS 42.6 ns); outputs **-161.7 ps** at rb_data | rbr-2-signoff, 9218fa6 |
 | core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-17, 9e86771 |
-| Hold at FF, unit | slack at least 0 | not yet measured (estimate -36.3 ps) | rbr-2, 5ae6b5b |
+| Hold at FF, unit | slack at least 0 | **-17.6 ps** (178 endpoints); removal in shift mode **-78.2 ps** at SS (core_rst_n) | rbr-2-signoff, 9218fa6 |
 | Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-17, 9e86771 |
-| Flat timing across both levels, func and shift, SS and FF | slack at least 0 | not yet measured | rbr-2 |
-| Readback port skew of core_clk | at most 50 ps | not yet measured | rbr-2 |
-| Cells as placed | about 200,000 | not yet counted | rbr-2 |
-| SRAM macros | 32 | 32 (4 in each bank) | rbr-2 |
+| Flat timing across both levels, func and shift, SS and FF | slack at least 0 | **fail**: func SS setup -186.0 ps, func FF hold -17.6 ps, shift SS hold -82.3 ps | make flat-timing on rbr-2-signoff |
+| Readback port skew of core_clk | at most 50 ps | **52.5 ps** at SS (8 of 815 port registers over) | rbr-2-signoff, 9218fa6 |
+| Cells as placed | about 200,000 | 205,974 (bank 14,636, top 88,886) | make figures-check on rbr-2 |
+| SRAM macros | 32 | 32 (4 in each bank) | rbr-2-signoff, 9218fa6 |
 | Image histogram throughput, RTL | at least 4,000 atomics per 1,000 cycles | 4,000 | make ci, 5ae6b5b |
 | Uniform-bin throughput, RTL | at least 2,000 atomics per 1,000 cycles | **1,998** (increments 0 to 255; 2,017 with increment 1) | make ci, 5ae6b5b |
 | Latency from ingress to bin write, no contention | at most 13 cycles | 12 | make ci, 5ae6b5b |
-| core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | not yet measured | rbr-2 |
-| Hold buffer area | under 10% of cell area | not yet measured | rbr-2 |
-| SLVT share | at most 32% of cells | not yet measured | rbr-2 |
+| core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | 583.9 ps, **119.3 ps**, **426.2 ps**, **20.3 ps** | make clock-check on rbr-2-signoff |
+| Hold buffer area | under 10% of cell area | 5.0% | make figures-check on rbr-2 |
+| SLVT share | at most 32% of cells | 16.2% | make figures-check on rbr-2 |
 | Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-17, 9e86771 |
-| Static IR drop, top | at most 1.5% (its share of 2.5%) | not yet measured | rbr-2 |
-| Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2 |
-| Plain channels | at most 12 um | 10.908 um | rbr-2 |
-| Top detailed routing, DRC, LVS | clean | not yet measured | rbr-2 |
-| Slew and capacitance | within Liberty and SDC limits | not yet measured (estimate: 4 pins over at SS) | rbr-2 |
-| Scan shift, 36 chains | every chain flushes | not yet run | rbr-2 |
+| Static IR drop, top | at most 1.5% (its share of 2.5%) | VDD 1.35%, VSS 1.28% at 211 mW, the banks at bank-signoff-17's power (levels failed) | rbr-2-signoff, 9218fa6 |
+| Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2-signoff, 9218fa6 |
+| Plain channels | at most 12 um | 10.908 um | rbr-2-signoff, 9218fa6 |
+| Top detailed routing, DRC, LVS | clean | **fail**: route capped at five passes, 5,626 violations, 248 shorts in LVS | rbr-2-signoff, 9218fa6 |
+| Slew and capacitance | within Liberty and SDC limits | **227 pins** over the slew limit at SS (worst 725.7 ps against 320); clock slew 92.0 ps at TT against 60 (5 pins) | rbr-2-signoff, 9218fa6 |
+| Scan shift, 36 chains | every chain flushes | all 36 chains flush (longest 2,494 flops) | make scan-check on rbr-2 |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck in CI |
 | Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 5ae6b5b |
-| Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate) | bank-signoff-17, 9e86771 |
+| Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate); 211 mW for the unit, the eight banks included | bank-signoff-17, 9e86771; rbr-2-signoff, 9218fa6 |
 | SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-17, 9e86771 |
-| SIGNOFF PASS, unit | SIGNOFF PASS | not yet run | rbr-2 |
+| SIGNOFF PASS, unit | SIGNOFF PASS | **FAIL** | rbr-2-signoff, 9218fa6 |
 
 ## Test command
 
@@ -152,18 +164,28 @@ packages when missing).
 
 Every open item also stands in signoff/pending, with its figure.
 
-- Unit layout, timing and sign-off: run rbr-2 has not started its
-  detailed route at this commit. Its detailed route, final stage, `signoff
-  run` of the unit (with the bank's run in place, so that the unit's
-  static IR drop counts every bank's power) and the project's own checks
-  are still to run.
+- Top detailed route: capped at five passes (TOP_ROUTE_PASSES in
+  mk/top.mk) so that it ends inside one work period; it leaves 5,626
+  violations, 1,571 of them shorts, so the unit's routing, drc and lvs
+  fail. The uncapped route of this global route (434 gcell edges over
+  capacity) needs more than a work period. The overflow gathers in the
+  spine between x 500 and 550 um, where the readback slot and response
+  registers stand beside the dispatch window's delta registers.
+- Unit timing: setup at SS -182.4 ps inside the unit (the capped route's
+  long nets) and hold at FF -17.6 ps; removal in shift mode at SS -78.2
+  ps on core_rst_n into the core synchronizer; 227 pins over the slew
+  limit; flat timing fails alike.
+- Clock tree: flat skew of core_clk 119.3 ps against 100, ctl_clk
+  insertion 426.2 ps against 420, the bank clock port's R0 against MX
+  20.3 ps against 20; readback port skew 52.5 ps against 50; clock slew
+  92.0 ps at TT against 60 on 5 pins.
 - Readback output budget: the port gate on rb_valid and rb_data, which
   the reset rules of the interface specification (sections 2.4 and 6.1)
   call for, lengthens the output path. At placement of run rbr-2 the
   worst path, rb_data[248], misses its 470 ps by 75.1 ps, 380 ps of it in
-  the wire from the gate to the pin, and after the repairs on its global
-  route rb_data[242] is still the worst endpoint (runs/hbu_top-reset-ports.rst,
-  section 4).
+  the wire from the gate to the pin, and on the extracted layout
+  rb_data[236] misses by 161.7 ps at SS, 236 of the 305 output endpoints
+  missing (runs/hbu_top-reset-ports.rst, sections 4 and 5).
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
   with increments drawn from 0 to 255 (runs/hbu_top-reset-ports.rst,
   section 2). Each atomic on uniform bins then needs its own UPDATE, and
