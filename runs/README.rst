@@ -162,6 +162,9 @@ bank-signoff-17      9e86771     final    +14.5      0.0         +7.7 FF     0  
 rst-2                9e86771     grt      -127.4     -936        -42.2 FF    202         \-       \-            hbu_top-reset-ports.rst
 rbr-1                5126f21     place    -59.0      -1,004      \-          \-          \-       \-            hbu_top-reset-ports.rst
 rbr-2                5ae6b5b     grt      -120.2     -7,403      -36.3 FF    434         \-       \-            hbu_top-reset-ports.rst
+rbr-2r               9218fa6     route    \-         \-          \-          434         5,626    \-            hbu_top-reset-ports.rst
+rbr-2-signoff        9218fa6     final    -182.4     -42,620     -17.6 FF    \-          5,626    13,368        rbr-2-signoff.txt
+bank-signoff-18      2a0fa18     final    +14.5      0.0         +7.7 FF     0           0        2,075         hbu_top-reset-ports.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
@@ -299,6 +302,8 @@ bank-signoff-15      9bd8218     4,000                         2,021
 bank-signoff-16      8f1b2cd     4,000                         1,998 (2,017 with increment 1)
 bank-signoff-17      9e86771     4,000                         1,998 (2,017 with increment 1)
 ci-5ae6b5b           5ae6b5b     4,000                         1,998 (2,017 with increment 1)
+rbr-2-signoff        9218fa6     4,000                         1,998 (2,017 with increment 1)
+bank-signoff-18      2a0fa18     4,000                         1,998 (2,017 with increment 1)
 ===================  ==========  ============================  ==============================
 
 Up to bank-signoff-15 the uniform workload drove increment 1 in every lane.

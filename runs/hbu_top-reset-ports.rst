@@ -322,7 +322,7 @@ clocks                         readback port skew 52.5 ps at SS against 50 (8 of
 lvs                            248 shorts, one of them VDD to VSS
 power                          211 mW at the workload, each bank with the 24.23 mW of its
                                own run
-ir                             VDD 1.35%, VSS 1.28% (limit 1.5%): pass
+ir                             VDD 1.35%, VSS 1.28% (limit 1.5%): pass, levels failing
 =============================  ===============================================================
 
 The worst internal path at SS runs through ``place31563``, a 16x buffer
@@ -340,6 +340,17 @@ mW). The levels check failed, though: bank-signoff-17 was made at
 (hbu_readback.sv, hbu_clkrst.sv, hbu_top.sv) has changed since. A
 figure that depends on power is therefore not taken from this run.
 
+The bank was signed off again on the current RTL, on its unchanged
+layout (run bank-signoff-18, ``signoff run signoff/hbu_bank.toml -j 12
+--record`` from the checkout of 2a0fa18): SIGNOFF PASS, 28 checks, with
+every recorded figure equal to bank-signoff-17's (setup +14.5 ps at SS,
+hold +7.7 ps at FF, 24.23 mW, IR drop 0.377% and 0.374%). With it in
+place, ``signoff run signoff/hbu_top.toml --only levels,power,ir`` on the
+same final database (run rbr-2-power, own output folder; excerpt in
+runs/rbr-2-power.txt) passed levels, power and ir: 211.3 mW at the
+workload (193.8 mW of it in the eight banks), static drop VDD 1.347% and
+VSS 1.283% against 1.5%. These are the unit's power and drop figures.
+
 The project's own checks on the same databases and the run's SPEF:
 
 ==============  =======================================================================
@@ -355,3 +366,6 @@ clock-check     fail: core_clk insertion 583.9 ps (limit 590), skew 119.3 ps (li
 flat-timing     fail: func SS setup -186.0 ps (TNS -68.9 ns); func FF hold -17.6 ps;
                 shift SS hold -82.3 ps; shift FF hold -17.6 ps
 ==============  =======================================================================
+
+``.ci/run`` on a clean clone of 2a0fa18 with an empty HOME passed its 11
+steps in 13 minutes, beside the bank's sign-off run.

@@ -26,7 +26,8 @@ final stage and the unit's `signoff run` (run rbr-2-signoff) and the project's o
 flow of this commit are those of that layout.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
-  (run bank-signoff-17 at commit 9e86771).
+  (run bank-signoff-18 at commit 2a0fa18, on the bank layout of
+  bank-signoff-17 and the current RTL and bench).
 - The unit hbu_top is **not signed off**: run rbr-2-signoff ends in
   SIGNOFF FAIL. The capped route leaves 5,626 router violations (1,571
   shorts), so routing, drc and lvs fail; setup misses by 182.4 ps at SS
@@ -37,11 +38,13 @@ flow of this commit are those of that layout.
   against 50) and the clock slew at TT. The clocks check had no pending
   row when the run was made, which turns its OPEN into FAIL; the row is
   now in signoff/pending.
-- Static IR drop: run rbr-2-signoff read VDD 1.35% and VSS 1.28% (limit
-  1.5%) at 211 mW, with each bank at the 24.23 mW of run
-  bank-signoff-17; its levels check failed, since that bank run is older
-  than the top RTL that the bank's bench reads, so the figure stands
-  only once the bank's run is renewed.
+- Static IR drop of the unit with every bank's power: VDD 1.35%, VSS
+  1.28% (limit 1.5%) at 211 mW, the eight banks at 24.23 mW each (run
+  rbr-2-power: levels, power and ir on the same layout with the bank's
+  run bank-signoff-18 in place, levels passing). Run rbr-2-signoff's
+  levels check had failed, since the bank run then in place
+  (bank-signoff-17) was older than the top RTL that the bank's bench
+  reads.
 - The function checks of the unit pass on RTL and netlist in the same
   run: bench, gatesim, coverage (99.6% of lines, 98.4% of branches) and
   mutants (all and control logic at 100%).
@@ -71,9 +74,9 @@ section 5), on 9218fa6.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | **-182.4 ps** (1,084 endpoints, TNS 42.6 ns); outputs **-161.7 ps** at rb_data | rbr-2-signoff, 9218fa6 |
-| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-17, 9e86771 |
+| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-18, 2a0fa18 |
 | Hold at FF, unit | slack at least 0 | **-17.6 ps** (178 endpoints); removal in shift mode **-78.2 ps** at SS (core_rst_n) | rbr-2-signoff, 9218fa6 |
-| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-17, 9e86771 |
+| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-18, 2a0fa18 |
 | Flat timing across both levels, func and shift, SS and FF | slack at least 0 | **fail**: func SS setup -186.0 ps, func FF hold -17.6 ps, shift SS hold -82.3 ps | make flat-timing on rbr-2-signoff |
 | Readback port skew of core_clk | at most 50 ps | **52.5 ps** at SS (8 of 815 port registers over) | rbr-2-signoff, 9218fa6 |
 | Cells as placed | about 200,000 | 205,974 (bank 14,636, top 88,886) | make figures-check on rbr-2 |
@@ -84,8 +87,8 @@ section 5), on 9218fa6.
 | core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | 583.9 ps, **119.3 ps**, **426.2 ps**, **20.3 ps** | make clock-check on rbr-2-signoff |
 | Hold buffer area | under 10% of cell area | 5.0% | make figures-check on rbr-2 |
 | SLVT share | at most 32% of cells | 16.2% | make figures-check on rbr-2 |
-| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-17, 9e86771 |
-| Static IR drop, top | at most 1.5% (its share of 2.5%) | VDD 1.35%, VSS 1.28% at 211 mW, the banks at bank-signoff-17's power (levels failed) | rbr-2-signoff, 9218fa6 |
+| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-18, 2a0fa18 |
+| Static IR drop, top | at most 1.5% (its share of 2.5%) | VDD 1.35%, VSS 1.28% at 211 mW, with every bank's power | rbr-2-power, 2a0fa18 |
 | Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2-signoff, 9218fa6 |
 | Plain channels | at most 12 um | 10.908 um | rbr-2-signoff, 9218fa6 |
 | Top detailed routing, DRC, LVS | clean | **fail**: route capped at five passes, 5,626 violations, 248 shorts in LVS | rbr-2-signoff, 9218fa6 |
@@ -94,8 +97,8 @@ section 5), on 9218fa6.
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck in CI |
 | Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 5ae6b5b |
-| Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate); 211 mW for the unit, the eight banks included | bank-signoff-17, 9e86771; rbr-2-signoff, 9218fa6 |
-| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-17, 9e86771 |
+| Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate); 211 mW for the unit, the eight banks included | bank-signoff-18, 2a0fa18; rbr-2-power, 2a0fa18 |
+| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-18, 2a0fa18 |
 | SIGNOFF PASS, unit | SIGNOFF PASS | **FAIL** | rbr-2-signoff, 9218fa6 |
 
 ## Test command
@@ -108,9 +111,11 @@ back end; the four-state reset check; `signoff run signoff/hbu_top.toml
 signoff/hbu_bank.toml --only lock,design,bench`; the bank flow through
 global placement with its constraint, macro and supply checks; `signoff run
 --early` on both levels; and the floorplan and scan checks of the placed
-bank. It ends with a line `N passed, N failed` and takes 20 to 35
-minutes on a clean clone (35 minutes at commit 5ae6b5b, beside two flow
-runs on the same machine).
+bank. The checks run in two lanes side by side, function and flow. It
+ends with a line `N passed, N failed`; on a clean clone with an empty
+HOME it took 13 minutes at commit 2a0fa18, beside a sign-off run of the
+bank, and 31 minutes at nice 19 beside the top's 12-thread detailed
+route.
 
 Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
 each level with its own output folder, then the project's own checks;
