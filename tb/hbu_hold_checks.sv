@@ -800,21 +800,18 @@ module hbu_readback_race (
             @(posedge clk);
             held_edge = hbu_tb.edge_count;
 
-            // Simulators differ on what a released register holds until its
-            // next edge, so the held value is forced again for an instant
-            // before the release.
+            // A released register shows its own last load at once in the
+            // bench's simulator (Verilator), so the force is kept over the
+            // next edge and released just after it; the register then shows
+            // its load at that edge. A simulator that keeps a released
+            // register's forced value until its next load would hold it one
+            // cycle longer.
+            @(posedge clk);
             @(posedge hbu_tb.strobe);
-            if (valid_held) begin
-              force hbu_top.u_readback.out_valid_q = held_valid;
-              release hbu_top.u_readback.out_valid_q;
-            end
-            if (data_held) begin
-              force hbu_top.u_readback.out_data_q = held_data;
-              release hbu_top.u_readback.out_data_q;
-            end
+            if (valid_held) release hbu_top.u_readback.out_valid_q;
+            if (data_held) release hbu_top.u_readback.out_data_q;
 
             // The copy loads one load later
-            @(posedge clk);
             @(negedge clk);
             sampled = ~core_sync_n;
             @(posedge clk);
