@@ -51,11 +51,30 @@ build/hbu_top/cts.odb: build/hbu_top/place.odb build/hbu_top/cts.stamp
 	cp $(top_results)/4_cts.odb $@
 	cp $(top_results)/4_cts.sdc build/hbu_top/cts.sdc
 
+# Readback port gates beside their pins
+# The gates that hold rb_valid and rb_data low while the readback copy of
+# the core reset is set move from their registers to their pins, fed by
+# repeaters and by a tree of the copy's own in the column, before global
+# routing (flow/hbu_top/readback_ports.tcl). No function or register
+# changes.
+.PHONY: top-readback-ports
+top-readback-ports: build/hbu_top/readback_ports.odb
+
+build/hbu_top/readback_ports.stamp: FORCE
+	@$(call stamp,flow/hbu_top/readback_ports.tcl)
+
+build/hbu_top/readback_ports.odb: build/hbu_top/cts.odb build/hbu_top/readback_ports.stamp
+	cp build/hbu_top/cts.odb $(top_results)/4_cts.odb
+	cp build/hbu_top/cts.sdc $(top_results)/4_cts.sdc
+	$(top_orfs) CORNERS="slow fast" RUN_SCRIPT=flow/hbu_top/readback_ports.tcl \
+		RUN_LOG_NAME_STEM=4_2_readback_ports run
+	cp $(top_results)/4_2_readback_ports.odb $@
+
 build/hbu_top/grt.stamp: FORCE
 	@$(call stamp,flow/hbu_top/route.tcl flow/lib/clock_first.tcl flow/hbu_top/latency.tcl)
 
-build/hbu_top/grt.odb: build/hbu_top/cts.odb build/hbu_top/grt.stamp
-	cp build/hbu_top/cts.odb $(top_results)/4_cts.odb
+build/hbu_top/grt.odb: build/hbu_top/readback_ports.odb build/hbu_top/grt.stamp
+	cp build/hbu_top/readback_ports.odb $(top_results)/4_cts.odb
 	cp build/hbu_top/cts.sdc $(top_results)/4_cts.sdc
 	$(top_orfs) do-5_1_grt
 	cp $(top_results)/5_1_grt.odb $@
