@@ -14,20 +14,29 @@ back in four 256-bit beats, and an AXI4-Lite slave at half the core clock
 carries commands, configuration and event counters. The unit is built in
 ASAP7 at 1.0 GHz, with the bank hardened once and placed eight times.
 
-![Unit, final layout of run rbr-2, the layout of the current RTL (M4, M6 and M7 shown)](runs/hbu_top-rbr-2-final.png)
+![Unit, final layout of run rbr-2, the last finished layout (M4, M6 and M7 shown)](runs/hbu_top-rbr-2-final.png)
 
 ## Status
 
-The layout of the current RTL is run rbr-2 (runs/hbu_top-reset-ports.rst,
+The last finished layout of the unit is run rbr-2 (runs/hbu_top-reset-ports.rst,
 sections 4 and 5): `make` at commit 5ae6b5b from synthesis of the unit
 on the bank of run bank-signoff-17, its detailed route capped at five
 passes by commit 9218fa6 so that it ends inside one work period, then the
-final stage and the unit's `signoff run` (run rbr-2-signoff) and the project's own checks. The RTL, tests and
-flow of this commit are those of that layout.
+final stage and the unit's `signoff run` (run rbr-2-signoff) and the
+project's own checks. Its RTL is that of this commit. Its flow and bench
+are not: the flow now moves the readback port gates beside their pins
+after the clock tree (commit 333b5c6), and the readback race case holds
+its registers over the next edge (commit 12f9838). The layout of this
+commit, run rbp-1 (`make` from an empty build folder at 333b5c6,
+runs/hbu_top-readback-ports.rst), has passed its global route and the
+repairs on it and was in its detailed route when this README was
+written; its final stage, the unit's sign-off and the own checks have not
+run, so the unit figures below are rbr-2's.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
-  (run bank-signoff-18 at commit 2a0fa18, on the bank layout of
-  bank-signoff-17 and the current RTL and bench).
+  (run bank-signoff-19 at commit 12f9838, on the bank rebuilt from an
+  empty build folder by run rbp-1, with the current RTL and bench; every
+  recorded figure equals bank-signoff-18's).
 - The unit hbu_top is **not signed off**: run rbr-2-signoff ends in
   SIGNOFF FAIL. The capped route leaves 5,626 router violations (1,571
   shorts), so routing, drc and lvs fail; setup misses by 182.4 ps at SS
@@ -74,9 +83,9 @@ section 5), on 9218fa6.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | **-182.4 ps** (1,084 endpoints, TNS 42.6 ns); outputs **-161.7 ps** at rb_data | rbr-2-signoff, 9218fa6 |
-| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-18, 2a0fa18 |
+| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-19, 12f9838 |
 | Hold at FF, unit | slack at least 0 | **-17.6 ps** (178 endpoints); removal in shift mode **-78.2 ps** at SS (core_rst_n) | rbr-2-signoff, 9218fa6 |
-| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-18, 2a0fa18 |
+| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-19, 12f9838 |
 | Flat timing across both levels, func and shift, SS and FF | slack at least 0 | **fail**: func SS setup -186.0 ps, func FF hold -17.6 ps, shift SS hold -82.3 ps | make flat-timing on rbr-2-signoff |
 | Readback port skew of core_clk | at most 50 ps | **52.5 ps** at SS (8 of 815 port registers over) | rbr-2-signoff, 9218fa6 |
 | Cells as placed | about 200,000 | 205,974 (bank 14,636, top 88,886) | make figures-check on rbr-2 |
@@ -87,7 +96,7 @@ section 5), on 9218fa6.
 | core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | 583.9 ps, **119.3 ps**, **426.2 ps**, **20.3 ps** | make clock-check on rbr-2-signoff |
 | Hold buffer area | under 10% of cell area | 5.0% | make figures-check on rbr-2 |
 | SLVT share | at most 32% of cells | 16.2% | make figures-check on rbr-2 |
-| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-18, 2a0fa18 |
+| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-19, 12f9838 |
 | Static IR drop, top | at most 1.5% (its share of 2.5%) | VDD 1.35%, VSS 1.28% at 211 mW, with every bank's power | rbr-2-power, 2a0fa18 |
 | Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2-signoff, 9218fa6 |
 | Plain channels | at most 12 um | 10.908 um | rbr-2-signoff, 9218fa6 |
@@ -98,7 +107,7 @@ section 5), on 9218fa6.
 | Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 5ae6b5b |
 | Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate); 211 mW for the unit, the eight banks included | bank-signoff-18, 2a0fa18; rbr-2-power, 2a0fa18 |
-| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-18, 2a0fa18 |
+| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-19, 12f9838 |
 | SIGNOFF PASS, unit | SIGNOFF PASS | **FAIL** | rbr-2-signoff, 9218fa6 |
 
 ## Test command
@@ -113,9 +122,9 @@ global placement with its constraint, macro and supply checks; `signoff run
 --early` on both levels; and the floorplan and scan checks of the placed
 bank. The checks run in two lanes side by side, function and flow. It
 ends with a line `N passed, N failed`; on a clean clone with an empty
-HOME it took 13 minutes at commit 2a0fa18, beside a sign-off run of the
-bank, and 31 minutes at nice 19 beside the top's 12-thread detailed
-route.
+HOME it took 22 minutes at commit 333b5c6, at nice 19 beside the top's
+repairs on the global route, and 31 minutes at nice 19 beside the top's
+12-thread detailed route.
 
 Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
 each level with its own output folder, then the project's own checks;
@@ -142,6 +151,7 @@ does not use them.
 | runs/hbu_top-enable-7.patch | RTL of the gate enable trial (runs/hbu_top-enable.rst) | commit 5e342d6 |
 | runs/hbu_top-spine-1.patch | spine registers of the outer pairs (runs/hbu_top-select.rst) | commit 9bd8218 |
 | runs/hbu_top-lanes-1.patch | inner lane registers held before placement (runs/hbu_top-classes.rst, section 12) | commit b842e7b |
+| runs/hbu_top-readback-race-mutant.patch | second sampler of the reset on the readback ports, the mutant that the readback race case must fail on (runs/hbu_top-readback-ports.rst, section 3) | commit 12f9838 |
 
 ## Tools
 
@@ -184,13 +194,20 @@ Every open item also stands in signoff/pending, with its figure.
   insertion 426.2 ps against 420, the bank clock port's R0 against MX
   20.3 ps against 20; readback port skew 52.5 ps against 50; clock slew
   92.0 ps at TT against 60 on 5 pins.
-- Readback output budget: the port gate on rb_valid and rb_data, which
-  the reset rules of the interface specification (sections 2.4 and 6.1)
-  call for, lengthens the output path. At placement of run rbr-2 the
-  worst path, rb_data[248], misses its 470 ps by 75.1 ps, 380 ps of it in
-  the wire from the gate to the pin, and on the extracted layout
-  rb_data[236] misses by 161.7 ps at SS, 236 of the 305 output endpoints
-  missing (runs/hbu_top-reset-ports.rst, sections 4 and 5).
+- Readback output budget: on run rbr-2's extracted layout rb_data[236]
+  misses by 161.7 ps at SS (236 of the 305 output endpoints), 68.7 ps at
+  TT (21) and 14.4 ps at FF (2), on the path from the readback copy
+  through the port gate that the reset rules of the interface
+  specification (sections 2.4 and 6.1) call for, over about 270 um of
+  wire from the gate to the pin. The flow now places the gates at their
+  pins with repeaters and a tree of the copy's own (commit 333b5c6). On
+  run rbp-1 the readback outputs are no longer the worst class after the
+  repairs on the global route (setup -85.8 ps at SS, against -120.2 ps for
+  rbr-2), and on placement parasitics of that database the worst readback
+  output is rb_data[53], -20.3 ps at SS (one of 257 ports, on the data
+  register's repeated wire) and +118.9 ps at FF. Placement parasitics miss
+  the route's detours, so the item stays open until the unit's sign-off of
+  that layout shows the budget met (runs/hbu_top-readback-ports.rst).
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
   with increments drawn from 0 to 255 (runs/hbu_top-reset-ports.rst,
   section 2). Each atomic on uniform bins then needs its own UPDATE, and
