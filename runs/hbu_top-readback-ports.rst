@@ -169,9 +169,31 @@ data register's, through four repeaters of the stage and two wire
 buffers of the repairs, 385 ps from the register's QN to the pin with the
 register clocked at 548 ps; the copy's path through its tree is no
 longer the worst. The same estimate gave +89.7 ps right after the stage,
-before the repairs. A second STA on a global route of the stage's
-database, made by hand with the flow's global route settings, had not
-ended when this record was written.
+before the repairs. A second STA by hand, on a global route of the stage's database before
+the repairs (the flow's layer settings, clock first, 15 congestion
+iterations, 281 gcell edges over capacity), gives a different picture::
+
+    RBCHK slow: 257 paths, worst -202.9 ps at rb_data[33], 250 failing, TNS -1686.1 ps
+    RBCHK fast: 257 paths, worst 9.1 ps at rb_data[33], 0 failing, TNS 0.0 ps
+
+     2   31.5  300.1  185.9  729.9 v u_readback.out_data_q[33]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     1   15.1   41.0   61.0  790.9 v rbp_d33_rep0/Y (BUFx6f_ASAP7_75t_SL)
+     1   46.1   45.9   48.3  839.2 v rbp_d33_rep1/Y (BUFx6f_ASAP7_75t_SL)
+     1   42.8   75.9  155.5  994.8 v rbp_d33_rep2/Y (BUFx6f_ASAP7_75t_SL)
+     1   31.9   58.1  114.6 1109.3 v rbp_d33_rep3/Y (BUFx6f_ASAP7_75t_SL)
+     1   14.5   31.4   78.1 1187.4 v rbp_d33_rep4/Y (BUFx6f_ASAP7_75t_SL)
+     1    5.5   64.9   31.3 1218.7 ^ _081417_/Y (NOR2x2_ASAP7_75t_SL)
+
+On routed wire the 70 um spans of a BUFx6f take 115 to 155 ps each, and
+the register's QN, which also drives the next scan input, takes 186 ps.
+The repairs on the global route rebuffer these nets, and after them no
+endpoint of the unit is worse than -85.8 ps at SS on global-route
+parasitics, the readback outputs included; no per-port figure was taken
+after the repairs on global-route parasitics. The stage's span and
+repeater size were set on placement parasitics and are weak on routed
+wire: shorter spans or larger repeaters, and the readback nets held to
+M5 to M7, are the changes that this result points to, and none of them
+has been tried.
 
 5 Not run
 =========

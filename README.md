@@ -205,9 +205,12 @@ Every open item also stands in signoff/pending, with its figure.
   repairs on the global route (setup -85.8 ps at SS, against -120.2 ps for
   rbr-2), and on placement parasitics of that database the worst readback
   output is rb_data[53], -20.3 ps at SS (one of 257 ports, on the data
-  register's repeated wire) and +118.9 ps at FF. Placement parasitics miss
-  the route's detours, so the item stays open until the unit's sign-off of
-  that layout shows the budget met (runs/hbu_top-readback-ports.rst).
+  register's repeated wire) and +118.9 ps at FF. On global-route
+  parasitics before the repairs the readback outputs missed by up to
+  202.9 ps at SS (250 ports), the stage's 70 um repeater spans being slow
+  on routed wire, and after the repairs no endpoint is worse than -85.8
+  ps. The item stays open until the unit's sign-off of that layout shows
+  the budget met (runs/hbu_top-readback-ports.rst).
 - Uniform-bin throughput: 1,998 against 2,000 atomics per 1,000 cycles
   with increments drawn from 0 to 255 (runs/hbu_top-reset-ports.rst,
   section 2). Each atomic on uniform bins then needs its own UPDATE, and
