@@ -191,9 +191,20 @@ endpoint of the unit is worse than -85.8 ps at SS on global-route
 parasitics, the readback outputs included; no per-port figure was taken
 after the repairs on global-route parasitics. The stage's span and
 repeater size were set on placement parasitics and are weak on routed
-wire: shorter spans or larger repeaters, and the readback nets held to
-M5 to M7, are the changes that this result points to, and none of them
-has been tried.
+wire. The stage was then run by hand on rbp-1's clock tree database
+with 35 um spans, followed by a global route with the flow's settings
+(two threads, outside the chain)::
+
+    [INFO FLW-1217] 1686 cells added, 88 buffers removed
+    [INFO FLW-1223] after, slow: readback output slack 57.0 ps at rb_data[60], 0 of 257 ports failing
+    RBCHK slow: 257 paths, worst -57.2 ps at rb_data[53], 2 failing, TNS -86.9 ps
+    RBCHK fast: 257 paths, worst 100.7 ps at rb_data[53], 0 failing, TNS 0.0 ps
+
+Before the repairs the worst readback output goes from -202.9 to -57.2
+ps at SS and the failing ports from 250 to 2, so the flow takes 35 um
+spans from the commit after e9a83ec (flow/hbu_top/readback_ports.tcl).
+Run rbp-1 itself carries the 70 um spans. Larger repeaters and the
+readback nets held to M5 to M7 have not been tried.
 
 5 Not run
 =========

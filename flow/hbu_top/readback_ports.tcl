@@ -27,7 +27,11 @@ set repeat_master  BUFx6f_ASAP7_75t_SL
 set tree_master    BUFx12f_ASAP7_75t_SL
 set invert_master  INVx8_ASAP7_75t_SL
 # Longest wire between two repeaters of a data chain, in um
-set repeat_span    70.0
+# On global-route parasitics of run rbp-1, 70 um spans of a BUFx6f took 115
+# to 155 ps each and the readback outputs missed by up to 202.9 ps at SS
+# before the repairs; with 35 um spans the same route missed by 57.2 ps at
+# two ports.
+set repeat_span    35.0
 # The centre column between the south banks, where the pins lie: the gates
 # stand in its bottom rows, at their pins' x, inside these bounds (um)
 set column_x_min   396.0

@@ -26,12 +26,14 @@ final stage and the unit's `signoff run` (run rbr-2-signoff) and the
 project's own checks. Its RTL is that of this commit. Its flow and bench
 are not: the flow now moves the readback port gates beside their pins
 after the clock tree (commit 333b5c6), and the readback race case holds
-its registers over the next edge (commit 12f9838). The layout of this
-commit, run rbp-1 (`make` from an empty build folder at 333b5c6,
-runs/hbu_top-readback-ports.rst), has passed its global route and the
+its registers over the next edge (commit 12f9838). The
+stage's first layout, run rbp-1 (`make` from an empty build folder at
+333b5c6, runs/hbu_top-readback-ports.rst), passed its global route and the
 repairs on it and was in its detailed route when this README was
 written; its final stage, the unit's sign-off and the own checks have not
-run, so the unit figures below are rbr-2's.
+run, so the unit figures below are rbr-2's. The flow of this commit
+shortens the stage's repeater spans from 70 to 35 um, after a trial
+global route on rbp-1's clock tree database, so it has no layout yet.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
   (run bank-signoff-19 at commit 12f9838, on the bank rebuilt from an
