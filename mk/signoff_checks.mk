@@ -7,10 +7,12 @@
 # clock check then estimates the wires of any level without a SPEF.
 OWN_BANK_DB  ?= build/hbu_bank/final.odb
 OWN_TOP_DB   ?= build/hbu_top/final.odb
+OWN_BANK_GDS ?= build/hbu_bank/final.gds
+OWN_TOP_GDS  ?= build/hbu_top/final.gds
 OWN_BANK_OUT ?= build/signoff/hbu_bank
 OWN_TOP_OUT  ?= build/signoff/hbu_top
 
-.PHONY: scan-check clock-check flat-timing figures-check own-checks
+.PHONY: scan-check clock-check flat-timing figures-check space-check own-checks
 
 # Scan shift through the bank's four chains and the unit's 36
 scan-check:
@@ -31,10 +33,14 @@ flat-timing:
 figures-check:
 	FIGURES_BANK_DB=$(OWN_BANK_DB) FIGURES_TOP_DB=$(OWN_TOP_DB) bash tests/figures/run.sh
 
-# All four, each run even when an earlier one failed
+# Minimum metal spacing over the whole die of both levels, every edge
+space-check:
+	SPACE_BANK_GDS=$(OWN_BANK_GDS) SPACE_TOP_GDS=$(OWN_TOP_GDS) bash tests/space/run.sh
+
+# All five, each run even when an earlier one failed
 own-checks:
 	@failed=""; \
-	for check in scan-check clock-check flat-timing figures-check; do \
+	for check in scan-check clock-check flat-timing figures-check space-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \

@@ -60,7 +60,7 @@ function_lane() {
 # Flow lane: the bank flow through global placement; the constraints of both
 # levels, early (the bank on its global placement, the top on its
 # synthesized netlist over the bank's views); the floorplan and scan targets
-# of the placed bank
+# of the placed bank; the metal spacing check on drawn layouts
 flow_lane() {
   step flow flow_bank make ci-flow
   step flow early_bank run_signoff early_bank signoff/hbu_bank.toml \
@@ -69,6 +69,7 @@ flow_lane() {
   step flow early_top run_signoff early_top signoff/hbu_top.toml \
     --early build/hbu_top/synth.v --out build/ci/early_top
   step flow floorplan_bank make bank-flow-checks
+  step flow space_selftest bash tests/space/selftest.sh
 }
 
 function_lane > build/ci/lane_function.out 2>&1 &
@@ -84,7 +85,7 @@ echo "--- flow lane"
 cat build/ci/lane_flow.out
 
 # Every step of both lanes has to report; a missing verdict fails.
-expected=11
+expected=12
 passed=$(cat build/ci/lane_*.result 2>/dev/null | grep -c '^pass ')
 failed=$(cat build/ci/lane_*.result 2>/dev/null | grep -c '^FAIL ')
 failures=$(cat build/ci/lane_*.result 2>/dev/null | sed -n 's/^FAIL //p' | tr '\n' ' ')

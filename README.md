@@ -137,7 +137,8 @@ build/handoff), `make bank-flow` (the bank to GDS and its views), `make
 top-final`, `make top-grt-repair` (slew, setup and hold repair on the
 global route, which detailed routing starts from), `make own-checks` (scan
 shift through all 36 chains, flat clock insertion and skew, flat timing
-across both levels, cell figures), `make model` (the two Murphi models of
+across both levels, cell figures, and the minimum metal spacing over the
+whole die of both GDS files, `make space-check`), `make model` (the two Murphi models of
 the ordering rules, outside CI) and `make top-feed-points` (the supply
 feed points that the top's sign-off configuration includes).
 
@@ -160,7 +161,7 @@ does not use them.
 The project needs the installed `signoff` command (the sign-off of every
 level; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts
 and its asap7 platform, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout (layout pictures) and rumur (installed by `make model` from Debian's
+KLayout (layout pictures and the metal spacing check) and rumur (installed by `make model` from Debian's
 packages when missing).
 
 ## Layout of the repository
