@@ -167,6 +167,8 @@ rbr-2-signoff        9218fa6     final    -182.4     -42,620     -17.6 FF    \- 
 bank-signoff-18      2a0fa18     final    +14.5      0.0         +7.7 FF     0           0        2,075         hbu_top-reset-ports.rst
 bank-signoff-19      12f9838     final    +14.5      0.0         +7.7 FF     0           0        2,075         hbu_top-readback-ports.rst
 rbp-1                333b5c6     grt      -85.8      -6,939      -34.7 FF    299         \-       \-            hbu_top-readback-ports.rst
+bank-signoff-20      70061cc     final    +14.5      0.0         +7.7 FF     0           0        2,075         bank-signoff-20.txt
+space-1              70061cc     final    \-         \-          \-          \-          0        \-            hbu_top-metal-space.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================

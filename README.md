@@ -36,9 +36,11 @@ shortens the stage's repeater spans from 70 to 35 um, after a trial
 global route on rbp-1's clock tree database, so it has no layout yet.
 
 - The bank partition hbu_bank is **signed off**: SIGNOFF PASS, 28 checks
-  (run bank-signoff-19 at commit 12f9838, on the bank rebuilt from an
-  empty build folder by run rbp-1, with the current RTL and bench; every
-  recorded figure equals bank-signoff-18's).
+  (run bank-signoff-20 at commit 70061cc, on the bank of `make bank-flow`
+  from an empty build folder at that commit, with the current RTL and
+  bench; every recorded figure equals bank-signoff-19's). Its final GDS
+  has no gap under the minimum metal spacing on M1 to M9 over the whole
+  die (run space-1, `make space-check`).
 - The unit hbu_top is **not signed off**: run rbr-2-signoff ends in
   SIGNOFF FAIL. The capped route leaves 5,626 router violations (1,571
   shorts), so routing, drc and lvs fail; setup misses by 182.4 ps at SS
@@ -85,9 +87,9 @@ section 5), on 9218fa6.
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | core_clk (1.0 ns) and ctl_clk (2.0 ns) periods, setup at SS with 5% OCV, unit | slack at least 0 | **-182.4 ps** (1,084 endpoints, TNS 42.6 ns); outputs **-161.7 ps** at rb_data | rbr-2-signoff, 9218fa6 |
-| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-19, 12f9838 |
+| core_clk period, setup at SS with 5% OCV, bank | slack at least 0 | +14.5 ps | bank-signoff-20, 70061cc |
 | Hold at FF, unit | slack at least 0 | **-17.6 ps** (178 endpoints); removal in shift mode **-78.2 ps** at SS (core_rst_n) | rbr-2-signoff, 9218fa6 |
-| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-19, 12f9838 |
+| Hold at FF, bank | slack at least 0 | +7.7 ps | bank-signoff-20, 70061cc |
 | Flat timing across both levels, func and shift, SS and FF | slack at least 0 | **fail**: func SS setup -186.0 ps, func FF hold -17.6 ps, shift SS hold -82.3 ps | make flat-timing on rbr-2-signoff |
 | Readback port skew of core_clk | at most 50 ps | **52.5 ps** at SS (8 of 815 port registers over) | rbr-2-signoff, 9218fa6 |
 | Cells as placed | about 200,000 | 205,974 (bank 14,636, top 88,886) | make figures-check on rbr-2 |
@@ -98,7 +100,7 @@ section 5), on 9218fa6.
 | core_clk insertion, skew, ctl_clk insertion, R0 against MX (flat) | 590 ps, 100 ps, 420 ps, 20 ps | 583.9 ps, **119.3 ps**, **426.2 ps**, **20.3 ps** | make clock-check on rbr-2-signoff |
 | Hold buffer area | under 10% of cell area | 5.0% | make figures-check on rbr-2 |
 | SLVT share | at most 32% of cells | 16.2% | make figures-check on rbr-2 |
-| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-19, 12f9838 |
+| Static IR drop, bank | at most 1.0% (its share of 2.5%) | VDD 0.377%, VSS 0.374% | bank-signoff-20, 70061cc |
 | Static IR drop, top | at most 1.5% (its share of 2.5%) | VDD 1.35%, VSS 1.28% at 211 mW, with every bank's power | rbr-2-power, 2a0fa18 |
 | Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2-signoff, 9218fa6 |
 | Plain channels | at most 12 um | 10.908 um | rbr-2-signoff, 9218fa6 |
@@ -109,7 +111,7 @@ section 5), on 9218fa6.
 | Coverage, lines and branches | 90% | 99.6% and 98.4% (unit) | make ci, 5ae6b5b |
 | Mutants caught | 85% of all, 70% of control | 100% and 100% (unit) | make ci, 5ae6b5b |
 | Power at the workload (TT) | | 24.2 mW per bank (SRAMs at 3 mW each, estimate); 211 mW for the unit, the eight banks included | bank-signoff-18, 2a0fa18; rbr-2-power, 2a0fa18 |
-| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-19, 12f9838 |
+| SIGNOFF PASS, bank | SIGNOFF PASS | PASS, 28 checks | bank-signoff-20, 70061cc |
 | SIGNOFF PASS, unit | SIGNOFF PASS | **FAIL** | rbr-2-signoff, 9218fa6 |
 
 ## Test command
