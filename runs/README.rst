@@ -169,6 +169,9 @@ bank-signoff-19      12f9838     final    +14.5      0.0         +7.7 FF     0  
 rbp-1                333b5c6     grt      -85.8      -6,939      -34.7 FF    299         \-       \-            hbu_top-readback-ports.rst
 bank-signoff-20      70061cc     final    +14.5      0.0         +7.7 FF     0           0        2,075         bank-signoff-20.txt
 space-1              70061cc     final    \-         \-          \-          \-          0        \-            hbu_top-metal-space.rst
+spc-1                70061cc     grt      -607.7     -352,070    -36.2 FF    303         \-       \-            hbu_top-metal-space.rst
+spr-1                70061cc+    route    \-         \-          \-          303         21       \-            hbu_top-metal-space.rst
+spr-2                70061cc+    route    \-         \-          \-          303         0        \-            hbu_top-metal-space.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
@@ -281,6 +284,14 @@ top-grt-8, at 4 and 10 threads. Run top-route-8 was stopped after its first pass
 top-route-9 went from 113,079 violations after its first pass to 62,534,
 61,491, 35,845 and 28,285 after the next four, and was stopped at 25,692
 in the sixth. Their DRC figure is the router's violation count.
+
+Run spc-1 is ``make top-grt`` and ``make top-grt-repair`` from an empty
+build folder at 70061cc; its timing is the first report of the repairs
+on its global route, before any repair. Runs spr-1 and spr-2 are trial
+detailed routes of spc-1's global route without those repairs, the flow's
+cap and then the same route run until clean, started by scripts outside
+the repository; their DRC figure is the router's violation count
+(hbu_top-metal-space.rst, section 3).
 
 2 Bench runs
 ============

@@ -64,12 +64,90 @@ missing and the empty layouts fail.
 
 Run space-1 is the check on the bank of ``make bank-flow`` from an empty
 build folder at commit 70061cc: 0 markers on all nine layers, in 38 s on
-4 threads. The flow's example design gcd on asap7, built with the stock
-flow, also gave 0 markers, so the check flags none of the kit's cells as
-they are placed there.
+4 threads. The bank's detailed route ended with no router violation, and
+its sign-off on the same GDS passed (run bank-signoff-20). The flow's
+example design gcd on asap7, built with the stock flow, also gave 0
+markers, so the check flags none of the kit's cells as they are placed
+there.
 
-4 Not run
+The unit has no finished layout of the committed flow at this commit.
+Run spc-1 is ``make top-grt`` and ``make top-grt-repair`` from an empty
+build folder at the same commit. Its global route left 303 gcell edges
+over capacity (M2 75, M4 98, M5 1, M6 127, M7 2), and its repairs on the
+global route had not ended when this record was written; their slew
+repair inserted 4,896 buffers on 2,617 nets and resized 662 cells. Two
+trials route spc-1's global route directly, without those repairs, so
+their timing is that of the unrepaired global route (setup -607.7 ps at
+SS and hold -36.2 ps at FF on global-route parasitics, the repair stage's
+first report), and only their wiring is judged here.
+
+- Run spr-1 routes it with the flow's cap (passes 0 to 4, no antenna
+  rounds) on 10 threads, then runs the flow's fill, final stage and GDS
+  merge.
+- Run spr-2 runs the router again on spr-1's capped route, before fill,
+  with the flow's router arguments and up to 64 passes on 8 threads, then
+  the same fill, final stage and merge.
+
+The table gives the router's count at the end of each pass (DRT-0199)
+beside those of run rbp-1, whose route started from the repaired global
+route of the flow of commit 333b5c6 and whose counts were read off its
+log while it ran.
+
+=====  ============  ============  ============
+Pass   rbp-1         spr-1         spr-2
+=====  ============  ============  ============
+0      103,447       57,657        21
+1      37,705        7,684         21
+2      35,852        6,717         21
+3      \-            213           1
+4      \-            21            1
+5      \-            \-            0
+=====  ============  ============  ============
+
+spr-1 took 44 minutes and left 21 router markers (15 end-of-line
+keep-outs, 2 end-of-line spacings, 2 metal spacings and 2 shorts, on M2
+to M4 in the spine). spr-2 took 24 minutes more and left none. The check
+reads as follows on their GDS (5.3 minutes on 4 threads for spr-1).
+
+=====================  ==========  ==========
+Figure                 spr-1       spr-2
+=====================  ==========  ==========
+router markers         21          0
+M1.S.1 markers         0           0
+M2.S.1 markers         1           0
+M3.S.1 markers         2           0
+M4.S.1 to M9.S.1       0           0
+=====================  ==========  ==========
+
+Each of spr-1's three markers lies on one of the router's two metal
+spacing markers (M2 at x 531.788, y 106.488 um, a V1 landing against a
+routed wire; M3 at x 319.995, y 99.06 um, a V2 landing against a routed
+wire), as a script outside the repository found by comparing both
+reports to within 0.05 um. So
+on this layout the gaps under the minimum spacing are the violations that
+the capped route leaves, the router sees every one of them, and they go
+once the route converges. The layout picture of spr-2 is
+runs/hbu_top-spr-2-final.png (M4, M6 and M7 shown).
+
+4 Cause on the unit
+===================
+
+The committed flow caps the unit's detailed route at five passes, and
+the route starts from the repaired global route, so it ends with the
+router violations that are left then, and the GDS carries them. On the
+repaired global route of rbp-1 passes 1 and 2 left about five times as
+many violations as spr-1's on the unrepaired one, and the
+uncapped route of rst-2 stood at 1,034 after 13 passes and nearly five
+hours. Which of the repairs' changes costs the router most (the slew
+buffers in the spine, the legalization that moves cells around them, or
+guides of the incremental global route) has not been traced. A full
+global route after the repairs, and slew repair with fewer buffers in
+the spine, are the next runs.
+
+5 Not run
 =========
 
-The unit has no finished layout at this commit, so the check has not run
-on it (signoff/pending, top_metal_space).
+``make space-check`` has not run on a unit layout of the committed flow,
+since none was finished at this commit (signoff/pending,
+top_metal_space). spr-1 and spr-2 had no sign-off run and no timing
+report of their own.

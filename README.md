@@ -51,6 +51,22 @@ global route on rbp-1's clock tree database, so it has no layout yet.
   against 50) and the clock slew at TT. The clocks check had no pending
   row when the run was made, which turns its OPEN into FAIL; the row is
   now in signoff/pending.
+- Metal spacing is checked by the project's own `make space-check`
+  over the whole die, every edge included, because sign-off's drc reads
+  only some windows of a large die and its M1 to M3 spacing rules drop
+  the markers that touch short edges (signoff/pending, metal_space, a
+  'tool:' row). The bank passes it (run space-1). The unit has no
+  finished layout of the committed flow at this commit, so the check has
+  not run on one. Run spc-1 (`make` from an empty build folder at
+  70061cc) reached the unit's global route (303 gcell edges over
+  capacity) and its repairs. Routed straight from that global route,
+  without the repairs, the flow's capped route (run spr-1) left 21
+  router violations and 3 gaps under the minimum spacing on M2 and M3,
+  each at one of the router's own markers, and the same route run until
+  clean (run spr-2) left none of either (runs/hbu_top-metal-space.rst).
+  The committed flow routes the repaired global route, whose capped
+  route leaves thousands of router violations, so its GDS carries such
+  gaps until that route converges.
 - Static IR drop of the unit with every bank's power: VDD 1.35%, VSS
   1.28% (limit 1.5%) at 211 mW, the eight banks at 24.23 mW each (run
   rbr-2-power: levels, power and ir on the same layout with the bank's
@@ -105,6 +121,7 @@ section 5), on 9218fa6.
 | Outline and ratio | about 4:1 | unit 830.088 x 204.120 um (4.07:1); bank 189.972 x 81.540 um | rbr-2-signoff, 9218fa6 |
 | Plain channels | at most 12 um | 10.908 um | rbr-2-signoff, 9218fa6 |
 | Top detailed routing, DRC, LVS | clean | **fail**: route capped at five passes, 5,626 violations, 248 shorts in LVS | rbr-2-signoff, 9218fa6 |
+| Metal spacing over the whole die, every edge (own check) | no gap under each layer's minimum | bank 0 markers; unit **not run** on a layout of the committed flow (trial routes without the repairs: capped 3, converged 0) | space-1, spr-1, spr-2, 70061cc |
 | Slew and capacitance | within Liberty and SDC limits | **227 pins** over the slew limit at SS (worst 725.7 ps against 320); clock slew 92.0 ps at TT against 60 (5 pins) | rbr-2-signoff, 9218fa6 |
 | Scan shift, 36 chains | every chain flushes | all 36 chains flush (longest 2,494 flops) | make scan-check on rbr-2 |
 | Unknown control outputs after reset | none | none (Icarus, RTL) | make xcheck in CI |
@@ -191,6 +208,12 @@ Every open item also stands in signoff/pending, with its figure.
   capacity) needs more than a work period. The overflow gathers in the
   spine between x 500 and 550 um, where the readback slot and response
   registers stand beside the dispatch window's delta registers.
+- Unit metal spacing: `make space-check` has not run on a unit layout of
+  the committed flow. The capped route of the repaired global route
+  leaves router violations (5,626 on rbr-2), and gaps under the minimum
+  spacing among them; on a route of the unrepaired global route the gaps
+  went once the route converged (runs spr-1 and spr-2). What in the
+  repairs on the global route slows the router has not been traced.
 - Unit timing: setup at SS -182.4 ps inside the unit (the capped route's
   long nets) and hold at FF -17.6 ps; removal in shift mode at SS -78.2
   ps on core_rst_n into the core synchronizer; 227 pins over the slew
