@@ -135,17 +135,17 @@ section 5), on 9218fa6.
 
     make ci
 
-runs what `.ci/run` runs: the unit benches of the bank, the front end and the
-back end; the four-state reset check; `signoff run signoff/hbu_top.toml
+runs what `.ci/run` runs: the unit benches of the bank, the front end and
+the back end; the four-state reset check; `signoff run signoff/hbu_top.toml
 --only lock,design,bench,coverage,mutants` and `signoff run
 signoff/hbu_bank.toml --only lock,design,bench`; the bank flow through
 global placement with its constraint, macro and supply checks; `signoff run
---early` on both levels; and the floorplan and scan checks of the placed
-bank. The checks run in two lanes side by side, function and flow. It
-ends with a line `N passed, N failed`; on a clean clone with an empty
-HOME it took 22 minutes at commit 333b5c6, at nice 19 beside the top's
-repairs on the global route, and 31 minutes at nice 19 beside the top's
-12-thread detailed route.
+--early` on both levels; the floorplan and scan checks of the placed bank;
+and the self-test of the metal spacing check on drawn layouts. The checks
+run in two lanes side by side, function and flow. It ends with a line `N
+passed, N failed`; on a clean clone with an empty HOME it took 12 minutes
+at commit 218e111, at nice 19 beside the top's repairs on the global route
+on 4 threads.
 
 Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
 each level with its own output folder, then the project's own checks;
