@@ -169,9 +169,10 @@ bank-signoff-19      12f9838     final    +14.5      0.0         +7.7 FF     0  
 rbp-1                333b5c6     grt      -85.8      -6,939      -34.7 FF    299         \-       \-            hbu_top-readback-ports.rst
 bank-signoff-20      70061cc     final    +14.5      0.0         +7.7 FF     0           0        2,075         bank-signoff-20.txt
 space-1              70061cc     final    \-         \-          \-          \-          0        \-            hbu_top-metal-space.rst
-spc-1                70061cc     grt      -607.7     -352,070    -36.2 FF    303         \-       \-            hbu_top-metal-space.rst
+spc-1                70061cc     grt      -109.0     -8,422      -36.1 FF    303         \-       \-            hbu_top-metal-space.rst
 spr-1                70061cc+    route    \-         \-          \-          303         21       \-            hbu_top-metal-space.rst
 spr-2                70061cc+    route    \-         \-          \-          303         0        \-            hbu_top-metal-space.rst
+spr-3                70061cc+    route    \-         \-          \-          303         99,647   \-            hbu_top-metal-space.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
@@ -286,11 +287,13 @@ top-route-9 went from 113,079 violations after its first pass to 62,534,
 in the sixth. Their DRC figure is the router's violation count.
 
 Run spc-1 is ``make top-grt`` and ``make top-grt-repair`` from an empty
-build folder at 70061cc; its timing is the first report of the repairs
-on its global route, before any repair. Runs spr-1 and spr-2 are trial
+build folder at 70061cc; its timing is that after the repairs on its
+global route. Runs spr-1 and spr-2 are trial
 detailed routes of spc-1's global route without those repairs, the flow's
-cap and then the same route run until clean, started by scripts outside
-the repository; their DRC figure is the router's violation count
+cap and then the same route run until clean, and spr-3 is the first
+pass of the route of spc-1's repaired global route. All three were
+started by scripts outside the repository; their DRC figure is the
+router's violation count
 (hbu_top-metal-space.rst, section 3).
 
 2 Bench runs

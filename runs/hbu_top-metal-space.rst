@@ -70,16 +70,19 @@ example design gcd on asap7, built with the stock flow, also gave 0
 markers, so the check flags none of the kit's cells as they are placed
 there.
 
-The unit has no finished layout of the committed flow at this commit.
-Run spc-1 is ``make top-grt`` and ``make top-grt-repair`` from an empty
-build folder at the same commit. Its global route left 303 gcell edges
-over capacity (M2 75, M4 98, M5 1, M6 127, M7 2), and its repairs on the
-global route had not ended when this record was written; their slew
-repair inserted 4,896 buffers on 2,617 nets and resized 662 cells. Two
-trials route spc-1's global route directly, without those repairs, so
-their timing is that of the unrepaired global route (setup -607.7 ps at
-SS and hold -36.2 ps at FF on global-route parasitics, the repair stage's
-first report), and only their wiring is judged here.
+The unit has no finished layout of the committed flow at this commit. Run
+spc-1 is ``make top-grt`` and ``make top-grt-repair`` from an empty build
+folder at the same commit. Its global route left 303 gcell edges over
+capacity (M2 75, M4 98, M5 1, M6 127, M7 2) in 48 minutes. Its repairs on
+the global route took 99 minutes and ended at setup -109.0 ps at SS (TNS
+-8,421.9 ps) and +79.0 ps at FF, hold -36.1 ps at FF, on global-route
+parasitics. The slew repair inserted 4,896 buffers on 2,617 nets and
+resized 662 cells, the setup repair inserted 380 buffers, and the hold
+repair 190. Its detailed route was run for one pass only (spr-3, below).
+The trials spr-1 and spr-2 route spc-1's global route directly, without
+those repairs, so their timing is that of the unrepaired global route
+(setup -607.7 ps at SS and hold -36.2 ps at FF on global-route parasitics,
+the repair stage's first report), and only their wiring is judged here.
 
 - Run spr-1 routes it with the flow's cap (passes 0 to 4, no antenna
   rounds) on 10 threads, then runs the flow's fill, final stage and GDS
@@ -87,22 +90,28 @@ first report), and only their wiring is judged here.
 - Run spr-2 runs the router again on spr-1's capped route, before fill,
   with the flow's router arguments and up to 64 passes on 8 threads, then
   the same fill, final stage and merge.
+- Run spr-3 is the flow's route of spc-1's repaired global route, as the
+  chain would run it, stopped after its first pass (10 threads) for the
+  count.
 
-The table gives the router's count at the end of each pass (DRT-0199)
-beside those of run rbp-1, whose route started from the repaired global
+The table gives the router's count at the end of each pass (DRT-0199),
+with those of run rbp-1, whose route started from the repaired global
 route of the flow of commit 333b5c6 and whose counts were read off its
 log while it ran.
 
-=====  ============  ============  ============
-Pass   rbp-1         spr-1         spr-2
-=====  ============  ============  ============
-0      103,447       57,657        21
-1      37,705        7,684         21
-2      35,852        6,717         21
-3      \-            213           1
-4      \-            21            1
-5      \-            \-            0
-=====  ============  ============  ============
+=====  ============  ============  ============  ============
+Pass   rbp-1         spr-3         spr-1         spr-2
+=====  ============  ============  ============  ============
+0      103,447       99,647        57,657        21
+1      37,705        \-            7,684         21
+2      35,852        \-            6,717         21
+3      \-            \-            213           1
+4      \-            \-            21            1
+5      \-            \-            \-            0
+=====  ============  ============  ============  ============
+
+spr-3's first pass took 25 minutes against spr-1's 14 on the same
+thread count and left 1.7 times as many violations.
 
 spr-1 took 44 minutes and left 21 router markers (15 end-of-line
 keep-outs, 2 end-of-line spacings, 2 metal spacings and 2 shorts, on M2
@@ -135,8 +144,9 @@ runs/hbu_top-spr-2-final.png (M4, M6 and M7 shown).
 The committed flow caps the unit's detailed route at five passes, and
 the route starts from the repaired global route, so it ends with the
 router violations that are left then, and the GDS carries them. On the
-repaired global route of rbp-1 passes 1 and 2 left about five times as
-many violations as spr-1's on the unrepaired one, and the
+repaired global route the first pass leaves 1.7 times as many
+violations as on the unrepaired one (spr-3 against spr-1), rbp-1's
+passes 1 and 2 left about five times as many as spr-1's, and the
 uncapped route of rst-2 stood at 1,034 after 13 passes and nearly five
 hours. Which of the repairs' changes costs the router most (the slew
 buffers in the spine, the legalization that moves cells around them, or

@@ -212,8 +212,10 @@ Every open item also stands in signoff/pending, with its figure.
   the committed flow. The capped route of the repaired global route
   leaves router violations (5,626 on rbr-2), and gaps under the minimum
   spacing among them; on a route of the unrepaired global route the gaps
-  went once the route converged (runs spr-1 and spr-2). What in the
-  repairs on the global route slows the router has not been traced.
+  went once the route converged (runs spr-1 and spr-2). On the repaired
+  global route the router's first pass leaves 1.7 times as many
+  violations (run spr-3); what in the repairs causes it has not been
+  traced.
 - Unit timing: setup at SS -182.4 ps inside the unit (the capped route's
   long nets) and hold at FF -17.6 ps; removal in shift mode at SS -78.2
   ps on core_rst_n into the core synchronizer; 227 pins over the slew
