@@ -65,8 +65,8 @@ global route on rbp-1's clock tree database, so it has no layout yet.
   each at one of the router's own markers, and the same route run until
   clean (run spr-2) left none of either (runs/hbu_top-metal-space.rst).
   The committed flow routes the repaired global route, whose capped
-  route leaves thousands of router violations, so its GDS carries such
-  gaps until that route converges.
+  route leaves thousands of router violations (5,626 on rbr-2), so its
+  GDS carries such gaps until that route converges.
 - Static IR drop of the unit with every bank's power: VDD 1.35%, VSS
   1.28% (limit 1.5%) at 211 mW, the eight banks at 24.23 mW each (run
   rbr-2-power: levels, power and ir on the same layout with the bank's
