@@ -94,27 +94,50 @@ build/hbu_top/grt_repair.odb: build/hbu_top/grt.odb build/hbu_top/grt_repair.sta
 	cp $(top_results)/5_1_grt_repair.sdc build/hbu_top/grt_repair.sdc
 	cp $(top_results)/route.guide build/hbu_top/grt_repair.guide
 
-# Detailed routing starts from the repairs on the global route
-# (grt_repair.tcl) and follows the guides written with that database, so
-# both are put back together under the names the flow's route step reads.
+# Global route again after the repairs
+# The repairs route the nets that they add or change incrementally, over
+# the routes of the first global route, and in the detailed route those
+# guides left many more violations than the first global route's did: on
+# run spc-1 the first pass left 99,647 on the repaired database (run
+# spr-3) against 57,657 without the repairs (run spr-1), 7,482 of them
+# shorts on M6 against 944, and 2,949 of spr-3's 3,181 M6 short markers
+# lie on nets that the resizer added. Here the
+# repaired database is routed globally once more from the start, with the
+# flow's global route step and the settings of route.tcl (clock first),
+# so that every net, old and new, is negotiated together. The first
+# global route's log is kept under its own name.
+.PHONY: top-grt-reroute
+top-grt-reroute: build/hbu_top/grt_reroute.odb
+
+top_logs = build/hbu_top/logs/asap7/hbu_top/base
+
+build/hbu_top/grt_reroute.odb: build/hbu_top/grt_repair.odb build/hbu_top/grt.stamp
+	cp build/hbu_top/grt_repair.odb $(top_results)/4_cts.odb
+	cp build/hbu_top/cts.sdc $(top_results)/4_cts.sdc
+	cp $(top_logs)/5_1_grt.log $(top_logs)/5_1_grt_first.log
+	$(top_orfs) do-5_1_grt
+	mv $(top_logs)/5_1_grt.log $(top_logs)/5_1_grt_reroute.log
+	mv $(top_logs)/5_1_grt_first.log $(top_logs)/5_1_grt.log
+	cp $(top_results)/5_1_grt.odb $@
+	cp $(top_results)/5_1_grt.sdc build/hbu_top/grt_reroute.sdc
+	cp $(top_results)/route.guide build/hbu_top/grt_reroute.guide
+
+# Detailed routing starts from that global route and follows its guides,
+# so both are put back together under the names the flow's route step
+# reads.
 #
-# The route ends after its pass number TOP_ROUTE_PASSES (the flow's
-# DETAILED_ROUTE_END_ITERATION; passes 0 to 4 with the default), without
-# the antenna rounds after it, so that the stage ends inside one work
-# period of the build folder. On the repaired global route of run rbr-2 (434 gcell edges
-# over capacity) the uncapped route took 45 and 35 minutes for its first two
-# passes on 12 threads, and rst-2's (202 over) stood at 1,034 violations
-# after 13 passes and nearly five hours, its late passes 20 to 33 minutes
-# each. A capped route leaves violations for sign-off's drc to report.
-# TOP_ROUTE_PASSES= (empty) gives the flow's setting of late.mk: up to 64
-# passes and five antenna rounds.
-TOP_ROUTE_PASSES ?= 4
+# The route runs the flow's setting of late.mk: up to 64 passes and five
+# antenna rounds, until it is clean. TOP_ROUTE_PASSES=N caps it after pass
+# number N (the flow's DETAILED_ROUTE_END_ITERATION) without the antenna
+# rounds, for trials; a capped route leaves violations that the GDS
+# carries.
+TOP_ROUTE_PASSES ?=
 top_route_cap = $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=)
 
-build/hbu_top/route.odb: build/hbu_top/grt_repair.odb
-	cp build/hbu_top/grt_repair.odb $(top_results)/5_1_grt.odb
-	cp build/hbu_top/grt_repair.sdc $(top_results)/5_1_grt.sdc
-	cp build/hbu_top/grt_repair.guide $(top_results)/route.guide
+build/hbu_top/route.odb: build/hbu_top/grt_reroute.odb
+	cp build/hbu_top/grt_reroute.odb $(top_results)/5_1_grt.odb
+	cp build/hbu_top/grt_reroute.sdc $(top_results)/5_1_grt.sdc
+	cp build/hbu_top/grt_reroute.guide $(top_results)/route.guide
 	$(top_orfs) $(top_route_cap) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(top_results)/5_route.odb $@
 	cp $(top_results)/5_route.sdc build/hbu_top/route.sdc
