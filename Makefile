@@ -85,7 +85,7 @@ top_late_scripts := flow/hbu_top/clock.tcl flow/hbu_top/cts.tcl flow/hbu_top/lat
 	flow/hbu_top/route.tcl flow/hbu_top/grt_repair.tcl \
 	flow/hbu_top/final.tcl flow/hbu_top/eco.tcl flow/hbu_top/bank_views.tcl \
 	flow/hbu_top/views.tcl flow/hbu_top/feed_points.tcl flow/hbu_top/route_eco.tcl \
-	flow/hbu_top/readback_ports.tcl
+	flow/hbu_top/readback_ports.tcl flow/hbu_top/port_buffers.tcl
 
 $(eval $(call level_rules,hbu_bank,bank,$(bank_rtl),$(bank_late_scripts)))
 $(eval $(call level_rules,hbu_top,top,$(rtl_files),$(top_late_scripts)))

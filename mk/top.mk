@@ -172,15 +172,34 @@ build/hbu_top/route_eco.odb: build/hbu_top/route.odb build/hbu_top/route_eco.sta
 	done
 	cp $(top_results)/5_4_route_eco.odb $@
 
+# Output port buffers
+# Every output port that logic drives directly, as the readback port
+# stage leaves rb_valid and rb_data, gets a buffer beside its driver on the
+# routed database, and the nets at the buffers are routed again
+# (flow/hbu_top/port_buffers.tcl).
+.PHONY: top-port-buffers
+top-port-buffers: build/hbu_top/port_buffers.odb
+build/hbu_top/port_buffers.odb: NUM_CORES := 8
+
+build/hbu_top/port_buffers.stamp: FORCE
+	@$(call stamp,flow/hbu_top/port_buffers.tcl)
+
+build/hbu_top/port_buffers.odb: build/hbu_top/route.odb build/hbu_top/port_buffers.stamp
+	cp build/hbu_top/route.odb $(top_results)/5_route.odb
+	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
+	$(top_orfs) RUN_SCRIPT=flow/hbu_top/port_buffers.tcl RUN_LOG_NAME_STEM=5_4_port_buffers run
+	cp $(top_results)/5_4_port_buffers.odb $@
+
 build/hbu_top/final.stamp: FORCE
 	@$(call stamp,flow/hbu_top/final.tcl)
 
-# The final stage is built from the route. The repair stage above is left
+# The final stage is built from the route with its port buffers. The
+# repair stage above (top-route-eco) is left
 # out of the chain: on the route of run sel-13r its round lost 32 ps of
 # setup at SS for 9 ps of hold at FF, and its reroute takes as long as the
 # route itself.
-build/hbu_top/final.odb: build/hbu_top/route.odb build/hbu_top/final.stamp
-	cp build/hbu_top/route.odb $(top_results)/5_route.odb
+build/hbu_top/final.odb: build/hbu_top/port_buffers.odb build/hbu_top/final.stamp
+	cp build/hbu_top/port_buffers.odb $(top_results)/5_route.odb
 	cp build/hbu_top/route.sdc $(top_results)/5_route.sdc
 	$(top_orfs) PRE_FINAL_REPORT_TCL=flow/hbu_top/final.tcl do-finish do-gds
 	cp $(top_results)/6_final.odb $@
