@@ -173,6 +173,14 @@ spc-1                70061cc     grt      -109.0     -8,422      -36.1 FF    303
 spr-1                70061cc+    route    \-         \-          \-          303         21       \-            hbu_top-metal-space.rst
 spr-2                70061cc+    route    \-         \-          \-          303         0        \-            hbu_top-metal-space.rst
 spr-3                70061cc+    route    \-         \-          \-          303         99,647   \-            hbu_top-metal-space.rst
+bank-signoff-21      7ea0ad8     final    +14.5      0.0         +7.7 FF     0           0        2,075         bank-signoff-21.txt
+fgr-1                76dc9f2+    grt      -141.3     -19,107     -36.5 FF    534         \-       \-            hbu_top-reroute.rst
+fdr-1                76dc9f2+    route    \-         \-          \-          534         0        \-            hbu_top-reroute.rst
+fdr-1-signoff        7ea0ad8     final    -140.6     -32,490     -17.7 FF    \-          0        13,727        hbu_top-reroute.rst
+space-2              7ea0ad8     final    \-         \-          \-          \-          0        \-            hbu_top-reroute.rst
+pb-1                 7ea0ad8+    route    \-         \-          \-          \-          0        \-            hbu_top-reroute.rst
+pbf-1-signoff        62752c1     final    -140.7     -32,990     -17.7 FF    \-          0        13,757        pbf-1-signoff.txt
+space-3              62752c1     final    \-         \-          \-          \-          0        \-            hbu_top-reroute.rst
 sel-4e-signoff       7838fac+    final    -436.2     -177,500    -20.4 FF    \-          1        12,455        sel-4e-signoff.txt
 own-checks-11        7838fac+    final    -436.2     -191,480    -11.6 FF    \-          \-       \-            own-checks.rst
 ===================  ==========  =======  =========  ==========  ==========  ==========  =======  ============  ==========================
@@ -296,6 +304,16 @@ started by scripts outside the repository; their DRC figure is the
 router's violation count
 (hbu_top-metal-space.rst, section 3).
 
+Run fgr-1 is the global route again from the start of spc-1's repaired
+database, its timing on global-route parasitics; fdr-1 its uncapped
+detailed route and final stage, and pb-1 the port buffer stage on fdr-1's
+route. The three ran with their make rules' commands in a trial folder
+and were then copied into the build folder, where the sign-off runs
+fdr-1-signoff and pbf-1-signoff ran (hbu_top-reroute.rst, section 3).
+Their DRC figure is the router's violation count; space-2 and space-3
+are ``make space-check`` on the unit's GDS of fdr-1 and pbf-1, and their
+DRC figure is its marker count.
+
 2 Bench runs
 ============
 
@@ -322,6 +340,8 @@ bank-signoff-17      9e86771     4,000                         1,998 (2,017 with
 ci-5ae6b5b           5ae6b5b     4,000                         1,998 (2,017 with increment 1)
 rbr-2-signoff        9218fa6     4,000                         1,998 (2,017 with increment 1)
 bank-signoff-18      2a0fa18     4,000                         1,998 (2,017 with increment 1)
+bank-signoff-21      7ea0ad8     4,000                         1,998 (2,017 with increment 1)
+pbf-1-signoff        62752c1     4,000                         1,998 (2,017 with increment 1)
 ===================  ==========  ============================  ==============================
 
 Up to bank-signoff-15 the uniform workload drove increment 1 in every lane.

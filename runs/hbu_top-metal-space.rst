@@ -141,23 +141,25 @@ runs/hbu_top-spr-2-final.png (M4, M6 and M7 shown).
 4 Cause on the unit
 ===================
 
-The committed flow caps the unit's detailed route at five passes, and
-the route starts from the repaired global route, so it ends with the
-router violations that are left then, and the GDS carries them. On the
-repaired global route the first pass leaves 1.7 times as many
-violations as on the unrepaired one (spr-3 against spr-1), rbp-1's
-passes 1 and 2 left about five times as many as spr-1's, and the
+At commit 70061cc the flow capped the unit's detailed route at five
+passes, and the route started from the repaired global route, so it
+ended with the router violations that were left then, and the GDS
+carried them. On the repaired global route the first pass left 1.7 times
+as many violations as on the unrepaired one (spr-3 against spr-1),
+rbp-1's passes 1 and 2 left about five times as many as spr-1's, and the
 uncapped route of rst-2 stood at 1,034 after 13 passes and nearly five
-hours. Which of the repairs' changes costs the router most (the slew
-buffers in the spine, the legalization that moves cells around them, or
-guides of the incremental global route) has not been traced. A full
-global route after the repairs, and slew repair with fewer buffers in
-the spine, are the next runs.
+hours. The cause found was the incremental global route of the repairs:
+on its guides the first pass had 7,482 shorts on M6, most of their
+markers on nets that the resizer made, and the guides held less wire on
+the upper layers than the first global route's. Commit 7ea0ad8 routes the repaired database
+globally again from the start and takes the cap off the detailed route;
+the route of layout fdr-1 then ended clean after six passes, and
+``make space-check`` found no marker on its GDS nor on that of pbf-1, the
+layout with the port buffers (runs/hbu_top-reroute.rst).
 
 5 Not run
 =========
 
-``make space-check`` has not run on a unit layout of the committed flow,
-since none was finished at this commit (signoff/pending,
-top_metal_space). spr-1 and spr-2 had no sign-off run and no timing
-report of their own.
+spr-1 and spr-2 had no sign-off run and no timing report of their own.
+The unit's check on a layout of the committed flow is in
+runs/hbu_top-reroute.rst (runs space-2 and space-3).

@@ -134,7 +134,7 @@ The chain and its times::
     top, readback port stage              2 min
     top, global route                    60 min   overflow 299
     top, repairs on the global route   137 min
-    top, detailed route                  started at 03:32, 12 threads
+    top, detailed route                  started at 03:32, 12 threads, not finished
 
 The global route leaves 299 gcell edges over capacity (M2 88, M4 82, M5 1,
 M6 126, M7 2), against 434 for rbr-2. The repairs on it read::
@@ -209,10 +209,11 @@ readback nets held to M5 to M7 have not been tried.
 5 Not run
 =========
 
-At this record the detailed route of rbp-1 is running (passes 0 to 4,
-12 threads, started at 03:32). Its final stage, the unit's ``signoff
-run``, the hand-off views and the own checks have not run on this
-layout, so there is no extracted output setup figure for it yet, at SS,
-TT or FF, and the readback output budget stays open. The readback race
-case and the bench run on RTL only; the gate-level run of the bench comes
-with the unit's sign-off.
+The detailed route of rbp-1 did not finish: the work period that ran it
+ended during the route, and the build folder was later emptied for run
+spc-1 (``make`` at 70061cc, runs/hbu_top-metal-space.rst), so no routed
+state of rbp-1 is kept. Its final stage, the unit's ``signoff run``, the
+hand-off views and the own checks never ran on it, and it has no
+extracted output setup figure at any corner. The stage with 35 um spans
+is laid out in run fdr-1 (runs/hbu_top-reroute.rst), whose sign-off gives
+the readback output figures.

@@ -21,16 +21,16 @@ hbu_top,bench_image_atomics_per_kcycle,4000
 hbu_top,bench_uniform_any_increment_atomics_per_kcycle,1998
 hbu_top,bench_uniform_atomics_per_kcycle,1998
 hbu_top,bench_uniform_unit_increment_atomics_per_kcycle,2017
-hbu_top,cell_area_um2,13368
+hbu_top,cell_area_um2,13757.4
 hbu_top,core_area_um2,168989
 hbu_top,die_area_um2,169438
 hbu_top,excepted_endpoints,76
 hbu_top,exceptions,8
-hbu_top,hold_slack_ns,-0.078165
+hbu_top,hold_slack_ns,-0.071507
 hbu_top,max_delays_ns,1
 hbu_top,period_ns,1
-hbu_top,power_mw,211.312
-hbu_top,setup_slack_ns,-0.182413
+hbu_top,power_mw,211.345
+hbu_top,setup_slack_ns,-0.140729
 hbu_top,synth_cells,73172
 hbu_top,timed_endpoints,49756
-hbu_top,wire_length_um,1.71503e+06
+hbu_top,wire_length_um,1.79974e+06
