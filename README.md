@@ -129,8 +129,8 @@ global placement with its constraint, macro and supply checks; `signoff run
 and the self-test of the metal spacing check on drawn layouts. The checks
 run in two lanes side by side, function and flow. It ends with a line `N
 passed, N failed`; on a clean clone with an empty HOME it took 12 minutes
-at commit 218e111, at nice 19 beside the top's repairs on the global route
-on 4 threads.
+at commit 71cb3b9, at nice 19 on an otherwise idle machine (12 passed, 0
+failed).
 
 Other targets: `make signoff` (both levels to GDS, the full `signoff run` of
 each level with its own output folder, then the project's own checks;
